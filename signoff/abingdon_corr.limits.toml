@@ -80,3 +80,8 @@ max = 7
 figure = "throughput_per_lag"
 value = "bench_lag_products_per_cycle / bench_lags"
 min = 120.0
+
+# die under 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 6990000

@@ -32,3 +32,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# engine outline at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 455000
