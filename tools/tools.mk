@@ -48,5 +48,12 @@ define equivalence_layout
 	  $(addprefix --blackbox ,$(5)) --hints build/$(1)/synth/stages --work $(6) --threads $(THREADS) $(7)
 endef
 
+# Sequential equivalence of a module with a mutated copy, from one edge of its reset with every other input
+# free: the hook proves a netlist of the copy against the copy, then against the module in mode reset.
+# $(1) module, $(2) RTL with the module's own file last, $(3) patch, $(4) work folder
+define mutant_equivalence
+	$(PYTHON) tools/hooks/mutant_equiv.py --module $(1) --rtl $(2) --mutation $(3) --work $(4) --threads $(THREADS)
+endef
+
 # commands that the steps above need on PATH
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
