@@ -199,6 +199,22 @@ equiv-engine: synth-engine
 equiv-top: synth-top
 	$(call equivalence,$(TOP),synth/$(TOP).v,$(SRAM_KIT_LIB) $(wildcard $(ENGINE_LIB)))
 
+# Header bit 18 of the readout sequencer inverted in its flop is proved equivalent from reset. The bad variant
+# takes two changes that are not equivalent, and each must be found so.
+.PHONY: prove-header18 prove-header18-bad
+SEQUENCER_RTL = rtl/corr_pkg.sv rtl/top_pkg.sv rtl/readout_sequencer.sv
+PROOF_DIR = build/proofs
+
+prove-header18:
+	$(call mutant_equivalence,readout_sequencer,$(SEQUENCER_RTL),tests/cases/readout_header18_mutant.patch,$(PROOF_DIR)/header18)
+
+prove-header18-bad:
+	@for case in insert18 header18_read; do \
+	  ! $(call mutant_equivalence,readout_sequencer,$(SEQUENCER_RTL),tests/cases/readout_$${case}_mutant.patch,$(PROOF_DIR)/$$case) \
+	    && grep -q 'NOT-EQUIVALENT (exit 1)' $(PROOF_DIR)/$$case/mutant.log || exit 1; \
+	done
+	@echo "both changes that are not equivalent fail the proof"
+
 check-floorplan:
 	LEVEL=$(ENGINE) BUILD_DIR=build/$(ENGINE) $(PYTHON) scripts/check_floorplan.py
 	LEVEL=$(TOP) BUILD_DIR=build/$(TOP) $(PYTHON) scripts/check_floorplan.py
