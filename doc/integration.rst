@@ -61,10 +61,77 @@ top, 24-27      ``scan_in[24+i]``,           1,632 (chain 27: 1,630),    stitche
                 ``scan_out[24+i]``           6,526 in all                top, west to east
 ==============  ===========================  ==========================  ===============================
 
-The layout writes the order of every chain to ``build/<level>/scan_chains.tsv`` (chain, position, flop),
-which the test pattern generator needs. The scan shift check shifts a pattern through all 28 chains of the
-netlists and finds each chain at exactly its listed length. Capture and pattern generation are not part of
-this hand-off.
+Test conditions
+~~~~~~~~~~~~~~~
+
+``scan_en`` must be held low in ``func`` and ``bist`` and high in ``shift``. The constraints of each mode
+(``constraints/abingdon_corr_func.sdc``, ``abingdon_corr_bist.sdc`` and ``abingdon_corr_shift.sdc``, all
+built on ``abingdon_corr_common.sdc``) set it by case analysis, so its change between shift and capture is
+timed in no mode. The layout stages read a merged variant in which ``scan_en`` is free, so that repair also
+sees the shift paths. In ``shift`` the clock is 40 ns (25 MHz) on the same pin and tree, with the same setup
+uncertainty (0.3 ns) and hold uncertainty (50 ps) as in the other modes. Every port then has half the period
+as its budget, counted from the mean clock arrival at the top's registers, with minimum delays of 0 ns. As in
+the other modes, every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output drives 10 fF.
+
+=========================================================  ===========  ============
+Top-level ports in ``shift``                               Input delay  Output delay
+=========================================================  ===========  ============
+``scan_en``, ``scan_in``                                   20.0 ns
+``scan_out``                                                            20.0 ns
+``rst_n``, ``smp_in_*``, ``rd_ready``, ``bist_en``         20.0 ns
+``fwd_*``, ``rd_valid``, ``rd_last``, ``rd_data``                       20.0 ns
+``bist_done``, ``bist_pass``                                            20.0 ns
+=========================================================  ===========  ============
+
+The engine's ports have the same 20.0 ns in ``shift``, as its budgets in the specification give.
+
+Chain order
+~~~~~~~~~~~
+
+The place stage stitches the chains by location (``flow/scan_stitch.tcl``) and writes their order to
+``build/<level>/scan_chains.tsv``, which the test pattern generator needs. ``make views`` does not copy the
+file into the views, so it is taken from the build folder of each level. It is tab-separated text with the
+header line ``chain``, ``position``, ``flop`` and one line per flop.
+
+========  ========================================================================================
+Column    Content
+========  ========================================================================================
+chain     the scan port bit of the level: 24 to 27 in the top's file, 0 to 5 in the engine's
+position  0 for the flop whose scan input is ``scan_in[chain]``, up to L - 1 for the flop that drives
+          ``scan_out[chain]``, in a chain of L flops
+flop      the instance name in the layout, with the hierarchy flattened by dots and a backslash
+          before each bracket (without the backslashes, the instance's escaped name in the netlist)
+========  ========================================================================================
+
+The first lines after the header of the top's file and of the engine's file in the build of the last sign-off
+run are these (one tab between fields):
+
+::
+
+   24  0  u_ixq_accumulator.sum_q\[8\]\[25\]$_DFF_P_
+   0   0  g_row_b\[8\].u_row.g_word\[2\].u_accumulator.value\[11\]$_SDFF_PP0_
+
+The top's file lists only the top's own chains 24 to 27. The engine's file lists the six chains of one engine,
+and chain c of engine k is top-level bit 6k + c, made of the flops of that file inside ``u_engine<k>``. A
+chain of L flops returns ``scan_in`` at ``scan_out`` exactly L edges later, so after L shift edges the bit
+applied first is held at position L - 1 and the bit applied last at position 0.
+
+Shift check
+~~~~~~~~~~~
+
+``make check-scan`` runs ``scripts/scan_shift.py`` on the routed netlists of both levels
+(``build/<level>/final.v``) and both chain files. The check fails unless every flop of each netlist is a scan
+flop on exactly one listed chain, the files hold chains 24 to 27 and 0 to 5 (28 in all), and no chain is longer
+than 2,000 flops. It then simulates the top netlist with its four engines in shift (``scan_en`` high, 40 ns
+clock), with the PDK's cell models and a unit delay on each flop, and shifts into all 28 chains at once a
+pattern 64 bits longer than the longest chain: a walking one, then 0110 words, then a pseudo-random sequence of
+each chain's own. Every ``scan_out`` must return its pattern delayed by exactly the listed length and at no
+other delay. ``runs/scan_shift.txt`` records the run on the routed netlists and chain files of the last
+sign-off run (its checksums match the chain files quoted above): a pass, 19,226 flops in 28 chains, the
+longest of 1,632 flops, every chain at its listed length. The ``--bad`` option breaks one link of engine chain
+2 in a copy of the engine netlist. Its last run (``runs/scan_shift_bad.txt``, on the placed netlists) found
+chains 2, 8, 14 and 20 one flop short and failed. Capture and pattern generation are not part of this
+hand-off.
 
 BIST
 ----
@@ -75,8 +142,81 @@ the pin and compares it; a unit in the die-edge strip under the macro's ``dout0`
 port 0 and returns one fail bit. The march is March C- on a solid and then a checkerboard background, with
 port 1 reading two addresses ahead of port 0's write, as the function does.
 
-The test controller raises ``bist_en`` and holds it. ``bist_done`` rises about 10,400 edges later (10,365 in
-the BIST fault bench), and ``bist_pass[b]`` then tells whether bank b passed on both ports. Both hold until
-the next rise of ``bist_en`` or a reset. Lowering ``bist_en`` before ``bist_done`` aborts the march. The
-interrupted integration gives no frame, the readout resumes with the integration that starts at the first
-dump-period boundary at least 16 edges after ``bist_en`` falls, and forwarding continues throughout.
+Run length
+~~~~~~~~~~
+
+The test controller raises ``bist_en`` and holds it. Let X be the edge at which the BIST controller, out of
+reset and not in BIST, samples ``bist_en`` high (the port goes straight to the controller's state register).
+The run then takes these edges:
+
+========================================================  ============================  ======
+Phase                                                     Edges                         Length
+========================================================  ============================  ======
+drain of the read-modify-write and readout pipelines      X + 1 to X + 48               48
+March C- on the solid background                          X + 49 to X + 5,168           5,120
+March C- on the checkerboard background                   X + 5,169 to X + 10,288       5,120
+return of the fail bits from the bank and capture units   X + 10,289 to X + 10,304      16
+========================================================  ============================  ======
+
+On each background the six elements of March C- cover the 512 addresses. The first (w0) and the last (r0)
+take one edge an address, and the four read-write elements two (the read, then the write), so a background
+takes 2 x 512 + 4 x 1,024 = 5,120 edges. ``bist_done`` and ``bist_pass`` are set at edge X + 10,304, so the
+run takes 10,304 cycles from X (103.04 us at 100 MHz). In the testbench's ``bist`` run (``+test=bist``, seed
+1, 43,658 edges, BENCH PASS), a monitor of the controller's state, added to the simulation for this
+measurement and not part of the bench, saw the march start at X + 48, the return start at X + 10,288 and
+``bist_done`` rise at X + 10,304, in both marches that the run takes to the end. The BIST fault bench prints
+10,305 edges for every march, because it counts edge X as well.
+
+Pass and done
+~~~~~~~~~~~~~
+
+``bist_pass[b]`` belongs to bank b, which integrates one stream of engine k = b div 2:
+
+================  ===========  ==================  =======================
+Bit               Bank         Stream              Place
+================  ===========  ==================  =======================
+``bist_pass[0]``  ``u_bank0``  A of ``u_engine0``  north of the engine row
+``bist_pass[1]``  ``u_bank1``  B of ``u_engine0``  south of the engine row
+``bist_pass[2]``  ``u_bank2``  A of ``u_engine1``  north of the engine row
+``bist_pass[3]``  ``u_bank3``  B of ``u_engine1``  south of the engine row
+``bist_pass[4]``  ``u_bank4``  A of ``u_engine2``  north of the engine row
+``bist_pass[5]``  ``u_bank5``  B of ``u_engine2``  south of the engine row
+``bist_pass[6]``  ``u_bank6``  A of ``u_engine3``  north of the engine row
+``bist_pass[7]``  ``u_bank7``  B of ``u_engine3``  south of the engine row
+================  ===========  ==================  =======================
+
+``bist_done`` and all of ``bist_pass`` are cleared at edge X, so they read 0 from X + 1, and the march's
+first command clears the fail flags of every bank unit and port-0 capture unit. At X + 10,304 ``bist_done``
+rises and each ``bist_pass[b]`` is set if neither port of bank b gave a mismatch. Both then hold until the
+next X or a reset, which also clears them. If ``bist_en`` is sampled low at X + 10,304 or earlier, the
+march stops and ``bist_done`` and ``bist_pass`` stay 0. ``bist_pass`` has a meaning only while ``bist_done`` is high.
+
+A failing bank therefore shows as ``bist_done`` high with its ``bist_pass`` bit low. The bit covers both
+ports, so the ports tell neither which port nor which address failed. The BIST fault bench
+(``tests/bist_fault_tb.sv``, with the faulty macro model ``tests/cases/faulty_bank_sram.v``) makes banks
+fail on purpose, and sign-off runs it with the cases in the ``[[extra_bench]]`` table of
+``signoff/abingdon_corr.toml``. Each case, run on its own, printed:
+
+===============================  =====================================================================
+Fault (``+fault``, banks)        Printed
+===============================  =====================================================================
+``stuck1``, bank 3               ``first march: bist_done 1 bist_pass f7 after 10305 edges``
+``stuck0``, bank 3               ``first march: bist_done 1 bist_pass f7 after 10305 edges``
+``coupling``, bank 3             ``first march: bist_done 1 bist_pass f7 after 10305 edges``
+``port0``, banks 0, 2, 5, 7      ``first march: bist_done 1 bist_pass 5a after 10305 edges``
+``port1``, banks 1, 3, 4, 6      ``first march: bist_done 1 bist_pass a5 after 10305 edges``
+``intermittent``, bank 3         ``first march: bist_done 1 bist_pass f7 after 10305 edges``, then
+                                 ``second march: bist_done 1 bist_pass ff after 10305 edges``
+``none``, expecting bank 3       ``FAIL first march: bist_pass ff, expected f7`` and BENCH FAIL, as it
+                                 must
+===============================  =====================================================================
+
+Every case with a fault ended with PASS and BENCH PASS. The ``port0`` and ``port1`` cases were also run on
+the other four banks (``+fault_banks=5a`` and ``a5``), which gave ``a5`` and ``5a``.
+
+Exit
+~~~~
+
+Lowering ``bist_en`` ends BIST, whether the march is complete or not. The interrupted integration gives no
+frame, the readout resumes with the integration that starts at the first dump-period boundary at least 16
+edges after ``bist_en`` falls, and forwarding continues throughout.

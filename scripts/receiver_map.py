@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import itertools
 import pathlib
 import random
+import re
 import sys
 import textwrap
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 PACKAGE_PATH = ROOT / "rtl" / "corr_map_pkg.sv"
 DOCUMENT_PATH = ROOT / "doc" / "receiver_map.rst"
+SIZING_PATH = ROOT / "rtl" / "corr_pkg.sv"
 SCRIPT_NAME = "scripts/receiver_map.py"
 
 RECEIVERS = 16
@@ -26,6 +29,14 @@ MATCHINGS = (((0, 1), (2, 3)), ((0, 2), (1, 3)), ((0, 3), (1, 2)))
 
 KL_SEED = 1
 KL_RANDOM_STARTS = 32
+
+# frame layout of the interface specification, a header and then slots of 30 words of bank j mod 8
+BANKS = 2 * ENGINES
+SLOT_WORDS = 30
+
+# the table check correlates random samples on a circular record, so that no lag runs off its ends
+CHECK_SEED = 1
+CHECK_SAMPLES = 64
 
 
 class MapError(Exception):
@@ -555,8 +566,274 @@ def pattern_text(roles, crossed):
     return text + " The joins of blocks 0 and 1, 0 and 2, and 1 and 2 are " + ", ".join(joins) + "."
 
 
-def render_document(ordered, port_receiver, matchings, joins, search, streams):
+# integrator tables
+
+def read_lags(text):
+    found = re.search(r"localparam\s+int\s+LAGS\s*=\s*(\d+)\s*;", text)
+    if not found:
+        raise MapError(f"{SIZING_PATH.relative_to(ROOT)} sets no LAGS")
+    return int(found.group(1))
+
+
+def read_package(text):
+    def numbers(body):
+        return [int(value) for value in re.findall(r"-?\d+", body)]
+
+    lists = []
+    for name in ("PAIR_FIRST", "PAIR_SECOND"):
+        found = re.search(name + r"\s*\[BASELINES\]\s*=\s*'\{([^}]*)\}", text)
+        if not found:
+            raise MapError(f"the package has no {name}")
+        lists.append(numbers(found.group(1)))
+    found = re.search(r"PORT_RECEIVER\s*\[4\]\[PORTS\]\s*=\s*'\{(.*?)\};", text, re.S)
+    if not found:
+        raise MapError("the package has no PORT_RECEIVER")
+    wiring = [numbers(row) for row in re.findall(r"'\{([^{}]*)\}", found.group(1))]
+    return list(zip(*lists)), wiring
+
+
+def row_words(index, lags):
+    return [2 * lags * (index % ROWS) + word for word in range(2 * lags)]
+
+
+def frame_word(bank, word):
+    return 1 + SLOT_WORDS * (BANKS * (word // SLOT_WORDS) + bank) + word % SLOT_WORDS
+
+
+def span_text(values):
+    runs = []
+    for value in values:
+        if runs and value == runs[-1][1] + 1:
+            runs[-1][1] = value
+        else:
+            runs.append([value, value])
+    return ", ".join(f"{first}-{last}" if last > first else str(first) for first, last in runs)
+
+
+def span_values(text):
+    values = []
+    for part in text.split(", "):
+        first, _, last = part.partition("-")
+        values += range(int(first), int(last or first) + 1)
+    return values
+
+
+def pair_values(text):
+    first, second = text.split(", ")
+    return int(first), int(second)
+
+
+def port_streams(pairs, port):
+    return sorted({stream_row(index)[0] for index, pair in enumerate(pairs) if port in pair})
+
+
+ENGINE_HEADER = ["index", "stream", "row", "bank", "bank words", "frame words", "ports", "receivers", "baseline",
+                 "conj"]
+RECEIVER_HEADER = ["receiver", "smp_in_data"] + [f"engine {engine}" for engine in range(ENGINES)]
+
+
+def engine_rows(engine, pairs, wiring, lags):
+    rows = []
+    for index, (p, q) in enumerate(pairs):
+        stream, row = stream_row(index)
+        bank = 2 * engine + (stream == "B")
+        words = row_words(index, lags)
+        first, second = wiring[engine][p], wiring[engine][q]
+        rows.append([
+            index, stream, row, bank, span_text(words), span_text([frame_word(bank, word) for word in words]),
+            f"{p}, {q}", f"{first}, {second}", f"{min(first, second)}, {max(first, second)}",
+            "yes" if first > second else "no",
+        ])
+    return rows
+
+
+def receiver_rows(pairs, wiring):
+    rows = []
+    for receiver in range(RECEIVERS):
+        cells = [receiver, f"{4 * receiver + 3}:{4 * receiver}"]
+        for engine in range(ENGINES):
+            ports = [port for port in range(PORTS) if wiring[engine][port] == receiver]
+            if ports:
+                cells.append(f"{ports[0]} ({', '.join(port_streams(pairs, ports[0]))})")
+            else:
+                cells.append("none")
+        rows.append(cells)
+    return rows
+
+
+def read_tables(text):
+    """section title -> tables in it, each a list of rows of cells with the header first"""
+    lines = text.split("\n")
+    tables = {}
+    title = None
+    number = 0
+    while number < len(lines):
+        line = lines[number]
+        following = lines[number + 1] if number + 1 < len(lines) else ""
+        if line and not set(line) <= set("= ") and following and set(following) <= set("=-~") \
+                and len(following) == len(line):
+            title = line
+            number += 2
+            continue
+        if line and set(line) <= set("= ") and "=" in line:
+            starts = [found.start() for found in re.finditer(r"=+", line)]
+            body = []
+            rules = 1
+            number += 1
+            while number < len(lines) and rules < 3:
+                row = lines[number]
+                if row and set(row) <= set("= "):
+                    rules += 1
+                elif row:
+                    body.append([row[start:end].strip() for start, end in zip(starts, starts[1:] + [None])])
+                number += 1
+            tables.setdefault(title, []).append(body)
+            continue
+        number += 1
+    return tables
+
+
+def check_tables(pairs, wiring, lags, tables):
+    """Reads the integrator tables back as an integrator would, against lag products that the engines' own
+    arithmetic forms from the package's pairs and wiring on random samples."""
+    if len(pairs) != BASELINES or any(not 0 <= port < PORTS for pair in pairs for port in pair):
+        return [f"the package's pair lists are not {BASELINES} pairs of ports"]
+    if len(wiring) != ENGINES or any(len(row) != PORTS for row in wiring) \
+            or any(not 0 <= receiver < RECEIVERS for row in wiring for receiver in row):
+        return [f"the package's PORT_RECEIVER is not {ENGINES} x {PORTS} receivers"]
+    failures = []
+    half = (lags - 1) // 2
+
+    # samples (I, Q) of every receiver, repeating every CHECK_SAMPLES
+    generator = random.Random(CHECK_SEED)
+    levels = (-3, -1, 1, 3)
+    samples = [[(generator.choice(levels), generator.choice(levels)) for _ in range(CHECK_SAMPLES)]
+               for _ in range(RECEIVERS)]
+
+    def sample(receiver, time):
+        return samples[receiver][time % CHECK_SAMPLES]
+
+    # bank and frame words as the engines form them: tap d of the second port, Re and Im halved
+    bank_image = {}
+    frame_image = {}
+    for engine in range(ENGINES):
+        for index, (p, q) in enumerate(pairs):
+            bank = 2 * engine + (index >= ROWS)
+            for tap in range(lags):
+                real = 0
+                imag = 0
+                for time in range(CHECK_SAMPLES):
+                    first_i, first_q = sample(wiring[engine][p], time - half)
+                    second_i, second_q = sample(wiring[engine][q], time - tap)
+                    real += (first_i * second_i + first_q * second_q) // 2
+                    imag += (first_q * second_i - first_i * second_q) // 2
+                word = 2 * lags * (index % ROWS) + 2 * tap
+                for offset, value in enumerate((real, imag)):
+                    bank_image[(bank, word + offset)] = value
+                    frame_image[frame_word(bank, word + offset)] = value
+
+    # the integrator's product: x_i(n) times the conjugate of x_j(n - lag), halved
+    def reference(i, j, lag):
+        total = 0
+        for time in range(CHECK_SAMPLES):
+            total += complex(*sample(i, time)) * complex(*sample(j, time - lag)).conjugate()
+        return total / 2
+
+    found = {}
+    for engine in range(ENGINES):
+        title = f"Engine {engine}"
+        table = tables.get(title)
+        if not table or table[0][0] != ENGINE_HEADER:
+            failures.append(f"no table of {ENGINE_HEADER} under {title}")
+            continue
+        rows = table[0][1:]
+        if len(rows) != BASELINES:
+            failures.append(f"engine {engine} lists {len(rows)} baselines, not {BASELINES}")
+        indices = set()
+        for cells in rows:
+            try:
+                index, stream, row, bank = int(cells[0]), cells[1], int(cells[2]), int(cells[3])
+                bank_words, frame_words = span_values(cells[4]), span_values(cells[5])
+                ports, receivers, pair = pair_values(cells[6]), pair_values(cells[7]), pair_values(cells[8])
+                conjugate = {"yes": True, "no": False}[cells[9]]
+            except (ValueError, IndexError, KeyError):
+                failures.append(f"engine {engine}: cannot read the row {cells}")
+                continue
+            name = f"engine {engine} index {index}"
+            if not 0 <= index < BASELINES or index in indices:
+                failures.append(f"{name}: not a new index of 0 to {BASELINES - 1}")
+                continue
+            indices.add(index)
+            if (stream, row) != stream_row(index):
+                failures.append(f"{name}: stream {stream} row {row}, the package has {stream_row(index)}")
+            if bank != 2 * engine + (index >= ROWS):
+                failures.append(f"{name}: bank {bank} does not take its stream")
+            if ports != pairs[index]:
+                failures.append(f"{name}: ports {ports}, the package has {pairs[index]}")
+            if receivers != tuple(wiring[engine][port] for port in pairs[index]):
+                failures.append(f"{name}: receivers {receivers} are not those that the package wires to its ports")
+            i, j = pair
+            if not 0 <= i < j < RECEIVERS:
+                failures.append(f"{name}: baseline {pair} is not i < j")
+                continue
+            found.setdefault(pair, []).append(engine)
+            if len(bank_words) != 2 * lags or len(frame_words) != 2 * lags:
+                failures.append(f"{name}: {len(bank_words)} bank and {len(frame_words)} frame words, not {2 * lags}")
+                continue
+
+            # lag -H Re, lag -H Im, ... as listed; a conjugated row gives lag l from its word of lag -l
+            for image, words, label in ((bank_image, [(bank, word) for word in bank_words], "bank words"),
+                                        (frame_image, frame_words, "frame words")):
+                for position, lag in enumerate(range(-half, half + 1)):
+                    source = 2 * half - position if conjugate else position
+                    real, imag = image.get(words[2 * source]), image.get(words[2 * source + 1])
+                    if real is None or imag is None \
+                            or complex(real, -imag if conjugate else imag) != reference(i, j, lag):
+                        failures.append(f"{name}: its {label} with conj {cells[9]} do not give the lag {lag} "
+                                        f"product of baseline {pair}")
+                        break
+    for pair in itertools.combinations(range(RECEIVERS), 2):
+        if len(found.get(pair, [])) != 1:
+            failures.append(f"baseline {pair} is listed {len(found.get(pair, []))} times (engines {found.get(pair, [])})")
+
+    table = tables.get("Receivers")
+    if not table or table[0][0] != RECEIVER_HEADER:
+        failures.append(f"no table of {RECEIVER_HEADER} under Receivers")
+    else:
+        expected = {str(row[0]): [str(cell) for cell in row] for row in receiver_rows(pairs, wiring)}
+        rows = table[0][1:]
+        if sorted(row[0] for row in rows) != sorted(expected):
+            failures.append(f"the receiver table does not list receivers 0 to {RECEIVERS - 1} once each")
+        for cells in rows:
+            want = expected.get(cells[0])
+            if want is None:
+                continue
+            for column, (cell, wanted) in enumerate(zip(cells, want)):
+                if cell != wanted:
+                    failures.append(f"receiver {cells[0]} {RECEIVER_HEADER[column]}: '{cell}', the package gives "
+                                    f"'{wanted}'")
+    return failures
+
+
+def table_failures(package_text, document_text, sizing_text):
+    try:
+        pairs, wiring = read_package(package_text)
+        lags = read_lags(sizing_text)
+    except MapError as error:
+        return [str(error)]
+    return check_tables(pairs, wiring, lags, read_tables(document_text))
+
+
+def render_document(ordered, port_receiver, matchings, joins, search, streams, lags):
     in_a, in_b = stream_ports(ordered)
+    half = (lags - 1) // 2
+    conjugated = {
+        engine: sum(row[-1] == "yes" for row in engine_rows(engine, ordered, port_receiver, lags))
+        for engine in range(ENGINES)
+    }
+    conjugating = [str(engine) for engine, count in conjugated.items() if count]
+    if len(conjugating) > 1:
+        conjugating[-1] = "and " + conjugating[-1]
     cut = sorted(in_a & in_b)
     plan_triangles = [triangles(plan_baselines(engine)) for engine in range(ENGINES)]
     common_triangles = triangles(ordered)
@@ -575,12 +852,14 @@ def render_document(ordered, port_receiver, matchings, joins, search, streams):
 
     lines += ["Port pairs", "----------", ""]
     lines += paragraph(
-        "A port pair (p, q) with p < q is computed as x_p(t-H) times conj(x_q(t-H-l)) for lags l from -H",
-        "to H, where H = (LAGS-1)/2. The receiver on port p is therefore the unconjugated one and the",
-        f"receiver on port q the conjugated one. Every port is in exactly {PORT_DEGREE} pairs. Baselines 0",
-        "to 14 are the rows of dump stream A (north of the delay-line spine) and baselines 15 to 29 the rows",
-        "of stream B (south), in the order in which the rows are placed along the spine. The package gives",
-        "this order in ``PAIR_FIRST`` and ``PAIR_SECOND``.",
+        "For a port pair (p, q) with p < q the engine forms x_p(n-H) times conj(x_q(n-H-l)) for lags l from",
+        "-H to H, where H = (LAGS-1)/2 and x = I + jQ. This gives Re = Ip Iq + Qp Qq and Im = Qp Iq - Ip Qq,",
+        "and the engine accumulates half of each. The receiver on port p is therefore the unconjugated one",
+        f"and the receiver on port q the conjugated one. Every port is in exactly {PORT_DEGREE} pairs.",
+        "Baselines 0 to 14 are the rows of dump stream A (north of the delay-line spine) and baselines 15 to",
+        "29 the rows of stream B (south), in the order in which the rows are placed along the spine. The",
+        "package gives this order in ``PAIR_FIRST`` and ``PAIR_SECOND``. The word positions below are for",
+        f"LAGS = {lags}, as ``corr_pkg`` sets it (H = {half}, lags -{half} to +{half}).",
     )
     lines += rst_table(
         ["baseline", "stream", "row", "port p", "port q"],
@@ -598,20 +877,40 @@ def render_document(ordered, port_receiver, matchings, joins, search, streams):
         [[port] + [port_receiver[engine][port] for engine in range(ENGINES)] for port in range(PORTS)],
     )
 
+    lines += ["Receivers", "---------", ""]
+    lines += paragraph(
+        "Each receiver reaches the three engines that hold its group, and in each of them its baselines go",
+        "to the dump streams of the five rows of its port. Stream A of engine k is written to bank 2k and",
+        "stream B to bank 2k+1. An entry gives the port and its streams, and none marks the engine that",
+        "lacks the receiver's group.",
+    )
+    lines += rst_table(RECEIVER_HEADER, receiver_rows(ordered, port_receiver))
+
     lines += ["Baselines by engine", "-------------------", ""]
     lines += paragraph(
-        "Each entry names the receiver on port p and then the receiver on port q, which is the conjugated",
-        "one. A baseline listed as (a, b) is therefore the correlation of x_a with the conjugate of the",
-        "delayed x_b.",
+        f"The tables give the {BASELINES} baselines of each engine in the order of the package index, with",
+        "the bank that integrates them and the positions of their words. A row's word of lag l and part",
+        "(0 for Re, 1 for Im) is bank word w = 2 LAGS row + 2 (l + H) + part, so the bank and frame words",
+        f"are listed from lag -{half} Re to lag +{half} Im. Frame words are numbered from the header",
+        f"(f = 0), and bank word w of bank b is frame word 1 + {SLOT_WORDS} ({BANKS} (w div {SLOT_WORDS}) + b)",
+        f"+ (w mod {SLOT_WORDS}), as the interface specification gives it. Every frame keeps these positions,",
+        "zero-filled slots included.",
     )
-    lines += rst_table(
-        ["baseline", "stream", "row"] + [f"engine {engine}" for engine in range(ENGINES)],
-        [
-            [index, *stream_row(index)]
-            + [f"({port_receiver[engine][p]}, {port_receiver[engine][q]})" for engine in range(ENGINES)]
-            for index, (p, q) in enumerate(ordered)
-        ],
+    lines += paragraph(
+        "The column receivers names the receivers on ports p and q in the order in which the engine forms",
+        "the product, and baseline (i, j) the same pair with i < j. Where the two agree (conj no), the",
+        "row's words of lag l hold half of the sum of x_i(n-H) conj(x_j(n-H-l)) over the sample times n of",
+        "the integration. Where the engine forms the product as (j, i) (conj yes), the conjugate of its",
+        "words of lag -l is half of the sum of x_i(n-H+l) conj(x_j(n-H)), which is the (i, j) product at lag",
+        "l over sample times shifted by l. The integrator must then take lag l of (i, j) from the row's",
+        f"words of lag -l and negate the imaginary part. Of the {RECEIVERS * (RECEIVERS - 1) // 2} baselines,",
+        f"{sum(conjugated.values())} are formed as (j, i), in engine{'s' if len(conjugating) > 1 else ''}",
+        f"{(', ' if len(conjugating) > 2 else ' ').join(conjugating)}.",
     )
+    for engine in range(ENGINES):
+        title = f"Engine {engine}"
+        lines += [title, "~" * len(title), ""]
+        lines += rst_table(ENGINE_HEADER, engine_rows(engine, ordered, port_receiver, lags))
 
     lines += ["Dump streams", "------------", ""]
     lines += paragraph(
@@ -713,13 +1012,24 @@ def render_document(ordered, port_receiver, matchings, joins, search, streams):
     lines += paragraph(
         f"The script rejects the map unless every engine has {BASELINES} port pairs, every port is in",
         f"exactly {PORT_DEGREE} of them, all four engines use the same list, and the",
-        f"{ENGINES * BASELINES} realized receiver pairs cover every baseline exactly once. Its",
-        "``--selftest`` option corrupts the map in several ways and confirms that the check fails for each.",
+        f"{ENGINES * BASELINES} realized receiver pairs cover every baseline exactly once.",
+    )
+    lines += paragraph(
+        "It also reads the receiver and engine tables of this document back and holds them to the package.",
+        "On random samples of every receiver it forms each row's words as the engine does, from",
+        "``PAIR_FIRST``, ``PAIR_SECOND`` and ``PORT_RECEIVER``, and places them at their bank and frame",
+        "words. Each listed baseline, read from its listed words with its listed conjugation, must then give",
+        "x_i(n) conj(x_j(n-l)) at every lag, and every baseline must be listed exactly once. The frame",
+        "position of a bank word is taken from the formula above in both the tables and the check, so the",
+        "check holds the frame words to that formula and not to the readout's RTL. ``--check`` runs the",
+        "table check on the committed files, and the ``--selftest`` option corrupts the map and the tables",
+        "in several ways and confirms that the check fails for each.",
     )
     return "\n".join(lines).rstrip("\n") + "\n"
 
 
 def generate():
+    lags = read_lags(SIZING_PATH.read_text())
     pattern, port_receiver, search = find_map()
     require_map(pattern, port_receiver)
     matchings, joins = receiver_matchings(pattern, port_receiver)
@@ -731,7 +1041,10 @@ def generate():
     if len(in_a & in_b) != streams["optimum"]:
         raise MapError("stream port masks disagree with the cut")
     package = render_package(ordered, port_receiver)
-    document = render_document(ordered, port_receiver, matchings, joins, search, streams)
+    document = render_document(ordered, port_receiver, matchings, joins, search, streams, lags)
+    failures = table_failures(package, document, SIZING_PATH.read_text())
+    if failures:
+        raise MapError("table check failed:\n  " + "\n  ".join(failures))
     return package, document, search, streams
 
 
@@ -777,10 +1090,59 @@ def selftest():
 
     expect("one pair dropped in every engine", [pattern[1:] for _ in range(ENGINES)], port_receiver, "29 port pairs")
 
+    cases += table_cases()
+
     for name, passed, failures in cases:
         detail = failures[0] if failures else "no failure reported"
         print(f"{'ok  ' if passed else 'FAIL'} {name}: {detail}")
     return all(passed for _, passed, _ in cases)
+
+
+def table_cases():
+    package, document, _, _ = generate()
+    pairs, wiring = read_package(package)
+    lags = read_lags(SIZING_PATH.read_text())
+    intact = read_tables(document)
+    cases = []
+
+    def expect(name, phrase, tables, package_pairs=pairs):
+        failures = check_tables(package_pairs, wiring, lags, tables)
+        failures.sort(key=lambda failure: phrase not in failure)
+        cases.append((name, any(phrase in failure for failure in failures), failures))
+
+    def damaged(title, *changes):
+        tables = copy.deepcopy(intact)
+        rows = tables[title][0][1:]
+        for row, column, value in changes:
+            rows[row][column] = value
+        return tables
+
+    def cell(title, row, column):
+        return intact[title][0][1 + row][column]
+
+    failures = check_tables(pairs, wiring, lags, intact)
+    cases.append(("intact tables pass", not failures, failures))
+
+    conjugated = next(row for row in range(BASELINES) if cell("Engine 2", row, 9) == "yes")
+    expect(f"engine 2 index {conjugated} not marked conjugated", "do not give the lag",
+           damaged("Engine 2", (conjugated, 9, "no")))
+    expect("engine 0 index 0 marked conjugated", "do not give the lag", damaged("Engine 0", (0, 9, "yes")))
+    expect("frame words of engine 1 indices 3 and 4 exchanged", "frame words",
+           damaged("Engine 1", (3, 5, cell("Engine 1", 4, 5)), (4, 5, cell("Engine 1", 3, 5))))
+    shifted = span_text([word + 1 for word in span_values(cell("Engine 0", 7, 4))])
+    expect("bank words of engine 0 index 7 shifted by one, Re and Im exchanged", "bank words",
+           damaged("Engine 0", (7, 4, shifted)))
+    expect("engine 3 index 0 relabelled as baseline (1, 7)", "listed 0 times", damaged("Engine 3", (0, 8, "1, 7")))
+
+    first, second = pairs[5]
+    expect("package forms index 5 as (q, p), tables unchanged", "do not give the lag", intact,
+           pairs[:5] + [(second, first)] + pairs[6:])
+
+    port_of_6 = cell("Receivers", 6, 4).split()[0]
+    expect("receiver 5 given the port of receiver 6 in engine 2", "receiver 5 engine 2",
+           damaged("Receivers", (5, 4, port_of_6 + " " + cell("Receivers", 5, 4).split(" ", 1)[1])))
+    expect("receiver 1 given both streams in engine 1", "receiver 1 engine 1", damaged("Receivers", (1, 3, "1 (A, B)")))
+    return cases
 
 
 def main():
@@ -810,6 +1172,12 @@ def main():
         if stale:
             return 1
         print("receiver map files are up to date")
+        failures = table_failures(PACKAGE_PATH.read_text(), DOCUMENT_PATH.read_text(), SIZING_PATH.read_text())
+        for failure in failures:
+            print(f"error: {failure}", file=sys.stderr)
+        if failures:
+            return 1
+        print("receiver and engine tables agree with the package")
         return 0
 
     for path, text in outputs:
