@@ -216,27 +216,103 @@ Variable                                                   Default
 =========================================================  ===================================================
 
 The check fails on negative setup or hold slack in any mode at either corner, on a driver whose net has no
-parasitics or only part of them, on an engine ``scan_en`` pin that does not hold the mode's value, and when
-no path crosses the engine boundary in either direction. Tie cells and outputs that drive nothing have no
-wire and are counted apart. A session that fails, runs past its time-out (30 minutes) or ends before its
-last figure fails the check.
+parasitics or only part of them, on an engine ``scan_en`` pin that does not hold the mode's value, when no
+path crosses the engine boundary in either direction, and on a missing functional row (see below). Tie cells
+and outputs that drive nothing have no wire and are counted apart. A session that fails, runs past its
+time-out (30 minutes) or ends before its last figure fails the check.
 
-``runs/flat_timing.txt`` gives the setup and hold WNS, TNS and failing endpoints of every mode and corner,
-the worst path into and out of the engines for setup and hold, and the sha256 of every input. The paths
-themselves are in ``build/checks2/flat_timing/MODE_CORNER/`` (``setup_paths.rpt``, ``hold_paths.rpt`` and
-``boundary.rpt``, which holds the three worst boundary paths of each kind with the clock expanded).
+The script writes ``runs/flat_timing.txt`` itself. It gives the setup and hold WNS, TNS and failing endpoints
+of every mode and corner, the worst path into and out of the engines for setup and hold, the worst functional
+boundary paths described below, and the path and sha256 of every input, relative to the repository root. The
+paths themselves are in ``build/checks2/flat_timing/MODE_CORNER/`` (``setup_paths.rpt``, ``hold_paths.rpt``,
+``boundary.rpt``, which holds the three worst boundary paths of each kind with the clock expanded, and
+``functional.rpt``).
 
 ``make check-flat-timing-bad`` runs the check on a copy of the engine's parasitics in which every resistor
-of the ``dump_a_data`` nets is 10,000 times the extracted one, and passes only if the check fails with a
-negative setup slack out of the engines. On the routed levels, with the parasitics of their sign-off runs,
-the check then failed with a setup WNS of -5.773 ns in ``func`` and ``bist`` at the slow corner, from
-``u_engine2/u_selector_a.dump_data[0]`` to ``u_bank4.dump_word_q[0]``, where the undamaged run had +1.283 ns
-on the worst path out of the engines.
+of the ``dump_a_data`` nets is 10,000 times the extracted one, and passes only if the check fails and both the
+worst path and the worst functional path out of the engines have a negative setup slack in ``func`` at the
+slow corner. On the routed levels, with the parasitics of their sign-off runs, the check then failed with a
+setup WNS of -5.840 ns in ``func`` and ``bist`` at the slow corner, from
+``u_engine2/u_selector_a.dump_data[0]`` to ``u_bank4.dump_word_q[0]``. The functional row of that path gave
+9.001 ns to the wire across the damaged pin, where the undamaged run gives at most 5 ps.
+
+Functional boundary paths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst boundary paths in ``func`` and ``bist`` are scan data paths, from ``scan_in`` to the scan data pin
+(``SCD``) of an engine register, and they carry nothing while ``scan_en`` is held low. The engine's port
+budgets of the specification must cover the functional paths, so the record also gives, under the label
+``functional``, the worst path through the following engine pins for every mode, corner, check and direction:
+
+=========  =======================================================  =========================================
+Direction  Engine pins                                              Path
+=========  =======================================================  =========================================
+into       ``rst_n``, ``smp_valid``, ``smp_data``, ``dump_start``   top register to engine input register
+out of     ``dump_a_valid``, ``dump_a_data``, ``dump_b_valid``,     engine output register to the register of
+           ``dump_b_data``                                          the bank unit, or on to the bank
+=========  =======================================================  =========================================
+
+A path that ends on a scan data or scan enable pin (``SCD``, ``SCE``) is passed over, and ``scan_en`` is not
+among the pins. The options ``--functional-inputs`` and ``--functional-outputs`` name other engine ports. In
+``shift`` the same paths are timed at the 40 ns period, since the engine's shift budget covers every port.
+
+Each row gives the slack, the startpoint, the endpoint and the engine pin, and it splits the path's delay, from
+the clock pin of its launching register to its endpoint, at the engine boundary:
+
+======================  ===============================================================================
+Column                  Delay
+======================  ===============================================================================
+``outside_ns``          in the top, from the launching clock pin to the last cell before the engine pin
+                        (into), or from the first cell after the engine pin to the endpoint (out of)
+``boundary_wire_ns``    on the net that crosses the engine pin, from the last cell of one level to the
+                        first cell of the other
+``inside_ns``           in the engine, from the first cell after its pin to the endpoint (into), or from
+                        the launching clock pin to the last cell before its pin (out of)
+======================  ===============================================================================
+
+The timer gives no arrival at a hierarchical pin, so the wire of the crossing net is given apart. It is short,
+because the engine's port buffers and the top's cells that drive or take the pins lie beside them. The engine
+pin is the engine's own net at the crossing. The delays come from the JSON report of the path
+(``functional_DIRECTION_CHECK.json`` in the session's folder), whose four significant digits give them to
+1 ps, and the report's slack must agree with that of the path found.
+
+The rows are reported and not judged on their slack, which the WNS of each mode already covers. A missing row
+fails the check. For every mode, corner, check and direction a functional path must be found, its report must
+cross the engine boundary exactly once and in its own direction, and its engine pin must be known. With
+``--modes func --functional-inputs scan_en`` the check failed at both corners with "functional setup path into
+the engines: none found" and the same for hold, because ``scan_en`` is held constant in ``func`` and carries no
+path.
+
+The run of ``make check-flat-timing`` on the netlists and parasitics of the last sign-off gave these rows in
+``func``, in ns. ``bist`` gave the same rows, and ``shift`` the same with 30 ns more setup slack.
+
+======  =====  =========  ========  =======  ======  ======  =============================================
+Corner  Check  Direction  Slack     Outside  Wire    Inside  Path
+======  =====  =========  ========  =======  ======  ======  =============================================
+slow    setup  into       5.978     2.117    0.001   0.873   ``g_fanout[0].u_sample_fanout`` to
+                                                             ``u_engine0/smp_data_q[35]``
+slow    setup  out of     6.528     0.969    0.005   1.492   ``u_engine3/u_selector_b`` to ``u_bank7``
+slow    hold   into       0.967     0.604    0.001   0.476   ``g_fanout[2].u_sample_fanout`` to
+                                                             ``u_engine2/smp_data_q[6]``
+slow    hold   out of     0.976     0.000    0.000   0.933   ``u_engine2/u_selector_a`` to ``u_bank4``
+fast    setup  into       8.497     0.693    0.000   0.294   ``g_fanout[0].u_sample_fanout`` to
+                                                             ``u_engine0/smp_data_q[35]``
+fast    setup  out of     8.651     0.295    0.000   0.487   ``u_engine0/u_selector_b`` to ``u_bank1``
+fast    hold   into       0.252     0.219    0.000   0.148   ``g_fanout[2].u_sample_fanout`` to
+                                                             ``u_engine2/smp_data_q[44]``
+fast    hold   out of     0.304     0.000    0.001   0.331   ``u_engine2/u_selector_a`` to ``u_bank4``
+======  =====  =========  ========  =======  ======  ======  =============================================
+
+At the slow corner the top's part of the worst path into an engine is 2.1 ns against the input delay of
+6.0 ns, and the engine's part 0.9 ns against its 3.7 ns. Out of the engines the parts are 1.5 ns in the engine
+and 1.0 ns in the top. The budgets count from the mean clock arrival and these parts from the launching clock
+pin, so the comparison leaves out the skew between the levels. In the worst hold path out of the engines the
+engine's output buffer drives the bank unit's register directly, so the top's part is 0.
 
 The flat run does not cover crosstalk (coupling capacitance counts to ground), the typical corner, or the
 slew, capacitance and fanout limits, and it does not look for unconstrained endpoints, which the sign-off
-command checks at each level. The SRAM has a typical view only, so every figure of a path through a bank is
-an estimate.
+command checks at each level. The functional rows give the worst path of each direction, not one for each
+engine or port. The SRAM has a typical view only, so every figure of a path through a bank is an estimate.
 
 Clock skew and insertion
 ------------------------

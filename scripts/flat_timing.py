@@ -5,7 +5,9 @@ extracted parasitics, one session for each mode and corner."""
 import argparse
 import datetime
 import hashlib
+import json
 import os
+import re
 import shlex
 import signal
 import statistics
@@ -18,6 +20,12 @@ MODES = ["func", "bist", "shift"]
 CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
 ENGINES = [f"u_engine{engine}" for engine in range(4)]
 BANK_CLOCK_PINS = 16
+INSIDE_ENGINE = re.compile(r"^u_engine[0-3]/")
+
+# engine ports of the functional boundary paths, without scan data and scan_en
+FUNCTIONAL_INPUTS = ["rst_n", "smp_valid", "smp_data[*]", "dump_start"]
+FUNCTIONAL_OUTPUTS = ["dump_a_valid", "dump_a_data[*]", "dump_b_valid", "dump_b_data[*]"]
+FUNCTIONAL_HEADER = ["direction", "check", "slack_ns", "startpoint", "endpoint", "engine_pin", "report"]
 
 # the specification's agreement of top flops, bank clock pins and engine flops at the slow corner
 SKEW_LIMIT_NS = 0.300
@@ -36,6 +44,18 @@ def sha256(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+def repository_path(path):
+    """path as the records give it, relative to the repository root"""
+    absolute = os.path.abspath(path)
+    if absolute.startswith(ROOT + os.sep):
+        return os.path.relpath(absolute, ROOT)
+    build = os.path.realpath(os.path.join(ROOT, "build"))
+    real = os.path.realpath(path)
+    if real.startswith(build + os.sep):
+        return os.path.join("build", os.path.relpath(real, build))
+    return path
 
 
 def fail(message):
@@ -82,7 +102,7 @@ def scale_resistance(source, target, nets, factor):
                 scaled += 1
             writer.write(line)
     if not scaled:
-        fail(f"{source}: no resistor of {', '.join(sorted(nets))} found to damage")
+        fail(f"{repository_path(source)}: no resistor of {', '.join(sorted(nets))} found to damage")
     return scaled
 
 
@@ -96,7 +116,9 @@ def run_session(options, corner, mode, engine_spefs, top_spef, out, skew):
         os.remove(summary)
     environment = dict(os.environ, FLAT_TOP_NETLIST=options.top_netlist, FLAT_ENGINE_NETLIST=options.engine_netlist,
                        FLAT_TOP_SPEF=top_spef, FLAT_ENGINE_SPEF=" ".join(engine_spefs), FLAT_CORNER=corner,
-                       FLAT_MODE=mode, FLAT_OUT=out, FLAT_SKEW="1" if skew else "0", THREADS=str(options.threads))
+                       FLAT_MODE=mode, FLAT_OUT=out, FLAT_SKEW="1" if skew else "0", THREADS=str(options.threads),
+                       FLAT_FUNCTIONAL_INPUTS=" ".join(options.functional_inputs),
+                       FLAT_FUNCTIONAL_OUTPUTS=" ".join(options.functional_outputs))
     log_path = os.path.join(out, "session.log")
     with open(log_path, "w") as log:
         log.write(" ".join(shlex.quote(word) for word in command + [SESSION_SCRIPT]) + "\n")
@@ -108,19 +130,19 @@ def run_session(options, corner, mode, engine_spefs, top_spef, out, skew):
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
-            return None, f"{mode} {corner}: the session ran past {options.timeout} s ({log_path})"
+            return None, f"{mode} {corner}: the session ran past {options.timeout} s ({repository_path(log_path)})"
     if status != 0:
-        return None, f"{mode} {corner}: the session exited with {status} ({log_path})"
+        return None, f"{mode} {corner}: the session exited with {status} ({repository_path(log_path)})"
     figures = {}
     if os.path.exists(summary):
         with open(summary) as handle:
             for number, line in enumerate(handle, 1):
                 fields = line.rstrip("\n").split("\t")
                 if len(fields) != 2:
-                    return None, f"{summary}:{number}: cannot parse '{line.strip()}'"
+                    return None, f"{repository_path(summary)}:{number}: cannot parse '{line.strip()}'"
                 figures[fields[0]] = fields[1]
     if figures.get("complete") != "1":
-        return None, f"{mode} {corner}: the session ended before its last figure ({log_path})"
+        return None, f"{mode} {corner}: the session ended before its last figure ({repository_path(log_path)})"
     return figures, None
 
 
@@ -134,9 +156,10 @@ def number(figures, key):
 def judge_timing(figures, mode, corner):
     where = f"{mode} {corner}"
     misses = []
+    crossings = tuple(f"{kind}_{direction}_{side}_paths" for kind in ("boundary", "functional")
+                      for direction in ("into", "out_of") for side in ("setup", "hold"))
     for key in ("setup_wns", "setup_failing_endpoints", "hold_wns", "hold_failing_endpoints", "unannotated_drivers",
-                "partial_drivers") + tuple(f"boundary_{direction}_{side}_paths" for direction in ("into", "out_of")
-                                           for side in ("setup", "hold")):
+                "partial_drivers") + crossings:
         if number(figures, key) is None:
             misses.append(f"{where}: figure {key} is missing or not a number")
     if misses:
@@ -161,24 +184,100 @@ def judge_timing(figures, mode, corner):
     return misses
 
 
+def boundary_split(path, direction, slack):
+    """(outside, boundary wire, inside) in ns of the path in a JSON path report, or an error"""
+    try:
+        with open(path) as handle:
+            checks = json.load(handle).get("checks", [])
+    except (OSError, ValueError, AttributeError) as error:
+        return None, f"{repository_path(path)} cannot be read ({error})"
+    if len(checks) != 1:
+        return None, f"{repository_path(path)} holds {len(checks)} paths, not one"
+    check = checks[0]
+    try:
+        points = check.get("source_clock_path", [])[-1:] + check["source_path"]
+        arrivals = [float(point["arrival"]) * 1e9 for point in points]
+        inside = [bool(INSIDE_ENGINE.match(point["pin"])) for point in points]
+        arrival = float(check["data_arrival_time"]) * 1e9
+        reported = float(check["slack"]) * 1e9
+    except (KeyError, TypeError, ValueError) as error:
+        return None, f"{repository_path(path)} cannot be parsed ({error})"
+
+    # A cell lies in one level, so the path changes sides only on a net, and exactly once.
+    changes = [index for index in range(1, len(points)) if inside[index] != inside[index - 1]]
+    if len(changes) != 1 or inside[0] != (direction == "out_of"):
+        return None, (f"{repository_path(path)} crosses the engine boundary {len(changes)} times, "
+                      f"once {direction.replace('_', ' ')} expected")
+    # the JSON report gives four significant digits
+    if abs(reported - slack) > max(0.002, abs(slack) * 1e-3):
+        return None, f"{repository_path(path)} gives a slack of {reported:.3f} ns, the path found {slack:.3f} ns"
+    leave = arrivals[changes[0] - 1]
+    enter = arrivals[changes[0]]
+    before = leave - arrivals[0]
+    after = arrival - enter
+    return ((before, enter - leave, after) if direction == "into" else (after, enter - leave, before)), None
+
+
+def functional_rows(out, mode, corner):
+    """record rows of the worst functional path of each direction and check, and the misses"""
+    where = f"{mode} {CORNERS[corner]}"
+    path = os.path.join(out, "functional.tsv")
+    if not os.path.exists(path):
+        return [], [f"{where}: {repository_path(path)} is missing"]
+    found = {}
+    misses = []
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != FUNCTIONAL_HEADER:
+            return [], [f"{where}: {repository_path(path)} has the header {header}"]
+        for line_number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(FUNCTIONAL_HEADER):
+                misses.append(f"{where}: {repository_path(path)}:{line_number}: cannot parse '{line.strip()}'")
+                continue
+            found[(fields[0], fields[1])] = fields
+
+    rows = []
+    for direction in ("into", "out_of"):
+        for side in ("setup", "hold"):
+            label = f"{where}: functional {side} path {direction.replace('_', ' ')} the engines"
+            if (direction, side) not in found:
+                misses.append(f"{label}: none found")
+                continue
+            _, _, slack, startpoint, endpoint, engine_pin, report = found[(direction, side)]
+            if engine_pin == "-":
+                misses.append(f"{label}: no engine pin found at its crossing")
+                continue
+            try:
+                split, error = boundary_split(os.path.join(out, report), direction, float(slack))
+            except ValueError:
+                split, error = None, f"slack '{slack}' is not a number"
+            if error:
+                misses.append(f"{label}: {error}")
+                continue
+            rows.append(",".join(["functional", mode, CORNERS[corner], direction, side, slack, startpoint, endpoint,
+                                  engine_pin] + [f"{value:.3f}" for value in split]))
+    return rows, misses
+
+
 def read_arrivals(path):
     groups = {}
     missing = 0
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header != ["group", "pin", "early_ns", "late_ns", "arrival_ns"]:
-            fail(f"{path}: unexpected header {header}")
+            fail(f"{repository_path(path)}: unexpected header {header}")
         for number_, line in enumerate(handle, 2):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 5:
-                fail(f"{path}:{number_}: cannot parse '{line.strip()}'")
+                fail(f"{repository_path(path)}:{number_}: cannot parse '{line.strip()}'")
             if fields[4] == "-":
                 missing += 1
                 continue
             try:
                 arrival = float(fields[4])
             except ValueError:
-                fail(f"{path}:{number_}: cannot parse '{line.strip()}'")
+                fail(f"{repository_path(path)}:{number_}: cannot parse '{line.strip()}'")
             groups.setdefault(fields[0], []).append((arrival, fields[1]))
             if fields[0] == "engine":
                 groups.setdefault(fields[1].split("/")[0], []).append((arrival, fields[1]))
@@ -222,15 +321,16 @@ def judge_skew(groups, missing, corner):
 
 def input_lines(options, top_spefs, engine_spefs, damage):
     lines = [f"date           {datetime.datetime.now(datetime.timezone.utc).isoformat(timespec='seconds')}",
-             f"top netlist    {options.top_netlist}  sha256 {sha256(options.top_netlist)}",
-             f"engine netlist {options.engine_netlist}  sha256 {sha256(options.engine_netlist)}"]
+             f"top netlist    {repository_path(options.top_netlist)}  sha256 {sha256(options.top_netlist)}",
+             f"engine netlist {repository_path(options.engine_netlist)}  sha256 {sha256(options.engine_netlist)}"]
     for corner in sorted(top_spefs):
-        lines.append(f"top spef       {corner} {top_spefs[corner]}  sha256 {sha256(top_spefs[corner])}")
+        lines.append(f"top spef       {corner} {repository_path(top_spefs[corner])}  "
+                     f"sha256 {sha256(top_spefs[corner])}")
     for corner in sorted(engine_spefs):
         for path in sorted(set(engine_spefs[corner])):
-            lines.append(f"engine spef    {corner} {path}  sha256 {sha256(path)}")
+            lines.append(f"engine spef    {corner} {repository_path(path)}  sha256 {sha256(path)}")
     for source in options.source:
-        lines.append(f"source         {os.path.abspath(source)}  sha256 {sha256(source)}")
+        lines.append(f"source         {repository_path(source)}  sha256 {sha256(source)}")
     for note in options.note:
         lines.append(f"note           {note}")
     if damage:
@@ -257,6 +357,10 @@ def main():
     parser.add_argument("--skew-record", help="skew record (default runs/clock_skew.txt, with --bad in the build folder)")
     parser.add_argument("--source", action="append", default=[], help="a file the inputs came from, for the record")
     parser.add_argument("--note", action="append", default=[], help="a line for the records, such as an estimate")
+    parser.add_argument("--functional-inputs", nargs="+", default=FUNCTIONAL_INPUTS, metavar="PORT",
+                        help="engine input ports, as patterns, of the functional paths into the engines")
+    parser.add_argument("--functional-outputs", nargs="+", default=FUNCTIONAL_OUTPUTS, metavar="PORT",
+                        help="engine output ports, as patterns, of the functional paths out of the engines")
     parser.add_argument("--bad", action="store_true",
                         help="run on scratch copies with one fault each, which the checks must report")
     options = parser.parse_args()
@@ -265,7 +369,7 @@ def main():
     options.engine_netlist = os.path.abspath(options.engine_netlist)
     for path in (options.top_netlist, options.engine_netlist):
         if not os.path.isfile(path):
-            fail(f"no such netlist: {path}")
+            fail(f"no such netlist: {repository_path(path)}")
     top_spefs = corner_files(options.top_spef, "--top-spef")
     engine_spef_files = corner_files(options.engine_spef, "--engine-spef")
     for corner in CORNERS:
@@ -317,6 +421,7 @@ def main():
         misses = list(errors.values())
         rows = []
         crossings = []
+        functional = []
         for corner, mode in sessions:
             if (corner, mode) not in results:
                 continue
@@ -332,11 +437,14 @@ def main():
                 for line in handle:
                     fields = line.rstrip("\n").split("\t")
                     if len(fields) != 5:
-                        fail(f"{out}/boundary.tsv: cannot parse '{line.strip()}'")
+                        fail(f"{repository_path(out)}/boundary.tsv: cannot parse '{line.strip()}'")
                     key = (fields[0], fields[1])
                     if shown.get(key, 0) < 1:
                         shown[key] = shown.get(key, 0) + 1
                         crossings.append(",".join([mode, CORNERS[corner]] + fields))
+            session_rows, session_misses = functional_rows(out, mode, corner)
+            functional += session_rows
+            misses += session_misses
         if len(rows) != len(sessions):
             misses.append(f"{len(sessions) - len(rows)} of {len(sessions)} sessions gave no figures")
         verdict = "FAIL" if misses else "PASS"
@@ -348,12 +456,16 @@ def main():
                   "out_of_engines_hold_ns,unannotated_drivers,partial_drivers"] + rows
         lines += ["", "worst path across the engine boundary, of each direction and check",
                   "mode,corner,direction,check,slack_ns,startpoint,endpoint"] + crossings
+        lines += ["", "worst functional path across the engine boundary, of each direction and check, without scan "
+                  "data and scan_en; the path's delay from its launching clock pin split at the engine pin",
+                  "label,mode,corner,direction,check,slack_ns,startpoint,endpoint,engine_pin,outside_ns,"
+                  "boundary_wire_ns,inside_ns"] + functional
         lines += [""] + [f"miss: {miss}" for miss in misses]
         record = options.record or os.path.join(build if options.bad else os.path.join(ROOT, "runs"),
                                                 f"flat_timing{suffix}.txt")
         with open(record, "w") as handle:
             handle.write("\n".join(lines).rstrip("\n") + "\n")
-        print(f"flat timing {verdict} ({record})")
+        print(f"flat timing {verdict} ({repository_path(record)})")
         for miss in misses:
             print(f"  {miss}")
         status |= bool(misses)
@@ -368,7 +480,7 @@ def main():
             _, out = results[(corner, SKEW_MODE)]
             path = os.path.join(out, "clock_arrivals.tsv")
             if not os.path.exists(path):
-                misses.append(f"{corner}: {path} is missing")
+                misses.append(f"{corner}: {repository_path(path)} is missing")
                 continue
             groups, missing = read_arrivals(path)
             corner_rows, corner_misses = judge_skew(groups, missing, corner)
@@ -388,7 +500,7 @@ def main():
                                                      f"clock_skew{suffix}.txt")
         with open(record, "w") as handle:
             handle.write("\n".join(lines).rstrip("\n") + "\n")
-        print(f"clock skew {verdict} ({record})")
+        print(f"clock skew {verdict} ({repository_path(record)})")
         for miss in misses:
             print(f"  {miss}")
         status |= bool(misses)

@@ -28,28 +28,40 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def repository_path(path):
+    """path as the records give it, relative to the repository root"""
+    absolute = os.path.abspath(path)
+    if absolute.startswith(ROOT + os.sep):
+        return os.path.relpath(absolute, ROOT)
+    build = os.path.realpath(os.path.join(ROOT, "build"))
+    real = os.path.realpath(path)
+    if real.startswith(build + os.sep):
+        return os.path.join("build", os.path.relpath(real, build))
+    return path
+
+
 def read_level(level, path):
     """(figures, misses) of one level's report"""
     if not os.path.isfile(path):
-        return None, [f"{level}: no sign-off report {path}"]
+        return None, [f"{level}: no sign-off report {repository_path(path)}"]
     try:
         with open(path) as handle:
             report = json.load(handle)
     except (OSError, ValueError) as error:
-        return None, [f"{level}: {path} cannot be read ({error})"]
+        return None, [f"{level}: {repository_path(path)} cannot be read ({error})"]
     misses = []
     if report.get("top") != level:
-        misses.append(f"{level}: {path} is the report of '{report.get('top')}'")
+        misses.append(f"{level}: {repository_path(path)} is the report of '{report.get('top')}'")
     figures = report.get("figures", {})
     values = {}
     for key in ("ir_drop_pct", "ir_drop_mv"):
         value = figures.get(key)
         if isinstance(value, bool) or not isinstance(value, (int, float)):
-            misses.append(f"{level}: figure {key} is missing from {path}")
+            misses.append(f"{level}: figure {key} is missing from {repository_path(path)}")
         else:
             values[key] = float(value)
     check = report.get("checks", {}).get("ir", {})
-    info = {"path": path, "sha256": sha256(path), "verdict": report.get("verdict", "-"),
+    info = {"path": repository_path(path), "sha256": sha256(path), "verdict": report.get("verdict", "-"),
             "ir_check": check.get("status", "not run"),
             "rails": [f"{level} {item.get('name')}: {item.get('text')}" for item in check.get("items", [])]}
     info.update(values)
@@ -109,7 +121,7 @@ def main():
     if options.bad:
         scratch = os.path.join(os.path.abspath(options.build), "ir_share_bad", f"{LEVELS[0]}_report.json")
         if not os.path.isfile(reports[LEVELS[0]]):
-            sys.exit(f"ir_share: the damaged run needs {reports[LEVELS[0]]}")
+            sys.exit(f"ir_share: the damaged run needs {repository_path(reports[LEVELS[0]])}")
         damage = f"{LEVELS[0]} report copy with {spoil(reports[LEVELS[0]], options.bad, scratch)}"
         reports[LEVELS[0]] = scratch
 
@@ -142,7 +154,7 @@ def main():
             lines.append(f"report         {level} {info['path']}  sha256 {info['sha256']}  verdict {info['verdict']}, "
                          f"ir check {info['ir_check']}")
         else:
-            lines.append(f"report         {level} {reports[level]}  missing")
+            lines.append(f"report         {level} {repository_path(reports[level])}  missing")
     lines += ["", "level,ir_drop_pct,ir_drop_mv,share_pct,supply_mv_from_figures"]
     for level in LEVELS:
         info = levels.get(level, {})
@@ -161,7 +173,7 @@ def main():
                                 else os.path.join(ROOT, "runs", "ir_share.txt"))
     with open(record, "w") as handle:
         handle.write("\n".join(lines).rstrip("\n") + "\n")
-    print(f"IR share {verdict} ({record})")
+    print(f"IR share {verdict} ({repository_path(record)})")
     for miss in misses:
         print(f"  {miss}")
     sys.exit(1 if misses else 0)

@@ -41,11 +41,23 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def repository_path(path):
+    """path as the records give it, relative to the repository root"""
+    absolute = os.path.abspath(path)
+    if absolute.startswith(ROOT + os.sep):
+        return os.path.relpath(absolute, ROOT)
+    build = os.path.realpath(os.path.join(ROOT, "build"))
+    real = os.path.realpath(path)
+    if real.startswith(build + os.sep):
+        return os.path.join("build", os.path.relpath(real, build))
+    return path
+
+
 def read_lags():
     with open(PACKAGE) as handle:
         found = re.search(r"localparam\s+int\s+LAGS\s*=\s*(\d+)\s*;", handle.read())
     if not found:
-        sys.exit(f"latency: no LAGS in {PACKAGE}")
+        sys.exit(f"latency: no LAGS in {repository_path(PACKAGE)}")
     return int(found.group(1))
 
 
@@ -153,9 +165,9 @@ def simulate(options, top_netlist, stimulus, trace):
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
-            sys.exit(f"latency: the simulation ran past {options.timeout} s ({log_path})")
+            sys.exit(f"latency: the simulation ran past {options.timeout} s ({repository_path(log_path)})")
     if status != 0:
-        sys.exit(f"latency: the simulation exited with {status} ({log_path})")
+        sys.exit(f"latency: the simulation exited with {status} ({repository_path(log_path)})")
 
 
 def read_trace(path, count):
@@ -164,7 +176,7 @@ def read_trace(path, count):
         for number, line in enumerate(handle):
             fields = line.split()
             if len(fields) != 20 + 5 * BANKS or int(fields[0]) != number:
-                sys.exit(f"latency: {path}:{number + 1}: cannot parse '{line.strip()}'")
+                sys.exit(f"latency: {repository_path(path)}:{number + 1}: cannot parse '{line.strip()}'")
             row = {
                 "rst_n": fields[1], "valid": fields[2], "flag": fields[3], "data": fields[4].lower(),
                 "fwd_valid": fields[5], "fwd_flag": fields[6], "fwd_data": fields[7].lower(),
@@ -175,7 +187,7 @@ def read_trace(path, count):
             }
             rows.append(row)
     if len(rows) != count:
-        sys.exit(f"latency: {path} holds {len(rows)} edges, {count} expected")
+        sys.exit(f"latency: {repository_path(path)} holds {len(rows)} edges, {count} expected")
     return rows
 
 
@@ -357,9 +369,9 @@ def main():
     status = "PASS" if not errors else "FAIL"
     lines = [f"latency check {status}",
              f"date           {datetime.datetime.now().astimezone().isoformat(timespec='seconds')}",
-             f"top netlist    {os.path.abspath(top_netlist)}  sha256 {sha256(top_netlist)}",
-             f"engine netlist {os.path.abspath(options.engine_netlist)}  sha256 {sha256(options.engine_netlist)}"]
-    lines += [f"written from   {os.path.abspath(path)}  sha256 {sha256(path)}" for path in options.source]
+             f"top netlist    {repository_path(top_netlist)}  sha256 {sha256(top_netlist)}",
+             f"engine netlist {repository_path(options.engine_netlist)}  sha256 {sha256(options.engine_netlist)}"]
+    lines += [f"written from   {repository_path(path)}  sha256 {sha256(path)}" for path in options.source]
     if change:
         lines.append(f"scratch change {change}")
     lines += [f"run            {len(rows)} edges, seed {options.seed}, LAGS {lags} ({words} words a bank)",
@@ -380,7 +392,7 @@ def main():
     with open(record, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    print(f"record in {record}")
+    print(f"record in {repository_path(record)}")
     return 0 if not errors else 1
 
 

@@ -36,6 +36,18 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def repository_path(path):
+    """path as the records give it, relative to the repository root"""
+    absolute = os.path.abspath(path)
+    if absolute.startswith(ROOT + os.sep):
+        return os.path.relpath(absolute, ROOT)
+    build = os.path.realpath(os.path.join(ROOT, "build"))
+    real = os.path.realpath(path)
+    if real.startswith(build + os.sep):
+        return os.path.join("build", os.path.relpath(real, build))
+    return path
+
+
 def instance_name(text):
     return text[1:] if text.startswith("\\") else text
 
@@ -46,15 +58,15 @@ def read_chains(path):
     with open(path) as handle:
         header = handle.readline().split()
         if header != ["chain", "position", "flop"]:
-            sys.exit(f"scan_shift: {path} has no chain, position, flop header")
+            sys.exit(f"scan_shift: {repository_path(path)} has no chain, position, flop header")
         for number, line in enumerate(handle, 2):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 3:
-                sys.exit(f"scan_shift: {path}:{number}: cannot parse '{line.strip()}'")
+                sys.exit(f"scan_shift: {repository_path(path)}:{number}: cannot parse '{line.strip()}'")
             chain, position, flop = int(fields[0]), int(fields[1]), fields[2].replace("\\", "")
             members = chains.setdefault(chain, [])
             if position != len(members):
-                sys.exit(f"scan_shift: {path}:{number}: chain {chain} skips to position {position}")
+                sys.exit(f"scan_shift: {repository_path(path)}:{number}: chain {chain} skips to position {position}")
             members.append(flop)
     return chains
 
@@ -148,9 +160,9 @@ def simulate(options, top_netlist, engine_netlist, cycles, pattern_length, trace
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
-            sys.exit(f"scan_shift: the simulation ran past {options.timeout} s ({log_path})")
+            sys.exit(f"scan_shift: the simulation ran past {options.timeout} s ({repository_path(log_path)})")
     if status != 0:
-        sys.exit(f"scan_shift: the simulation exited with {status} ({log_path})")
+        sys.exit(f"scan_shift: the simulation exited with {status} ({repository_path(log_path)})")
     return log_path
 
 
@@ -162,12 +174,12 @@ def read_trace(path, cycles):
             fields = line.split()
             if len(fields) != 3 or int(fields[0]) != number or len(fields[1]) != CHAINS \
                     or len(fields[2]) != CHAINS:
-                sys.exit(f"scan_shift: {path}:{number + 1}: cannot parse '{line.strip()}'")
+                sys.exit(f"scan_shift: {repository_path(path)}:{number + 1}: cannot parse '{line.strip()}'")
             for chain in range(CHAINS):
                 inputs[chain].append(fields[1][CHAINS - 1 - chain])
                 outputs[chain].append(fields[2][CHAINS - 1 - chain].lower())
     if len(inputs[0]) != cycles:
-        sys.exit(f"scan_shift: {path} holds {len(inputs[0])} cycles, {cycles} expected")
+        sys.exit(f"scan_shift: {repository_path(path)} holds {len(inputs[0])} cycles, {cycles} expected")
     return ["".join(bits) for bits in inputs], ["".join(bits) for bits in outputs]
 
 
@@ -249,11 +261,11 @@ def main():
     status = "PASS" if not errors else "FAIL"
     lines = [f"scan shift {status}",
              f"date           {datetime.datetime.now().astimezone().isoformat(timespec='seconds')}",
-             f"top netlist    {os.path.abspath(options.top_netlist)}  sha256 {sha256(options.top_netlist)}",
-             f"engine netlist {os.path.abspath(engine_netlist)}  sha256 {sha256(engine_netlist)}",
-             f"top chains     {os.path.abspath(options.top_chains)}  sha256 {sha256(options.top_chains)}",
-             f"engine chains  {os.path.abspath(options.engine_chains)}  sha256 {sha256(options.engine_chains)}"]
-    lines += [f"written from   {os.path.abspath(path)}  sha256 {sha256(path)}" for path in options.source]
+             f"top netlist    {repository_path(options.top_netlist)}  sha256 {sha256(options.top_netlist)}",
+             f"engine netlist {repository_path(engine_netlist)}  sha256 {sha256(engine_netlist)}",
+             f"top chains     {repository_path(options.top_chains)}  sha256 {sha256(options.top_chains)}",
+             f"engine chains  {repository_path(options.engine_chains)}  sha256 {sha256(options.engine_chains)}"]
+    lines += [f"written from   {repository_path(path)}  sha256 {sha256(path)}" for path in options.source]
     if change:
         lines.append(f"scratch change {change}")
     lines += [f"flops          top {top_flops}, engine {engine_flops}, all {top_flops + 4 * engine_flops}",
@@ -268,7 +280,7 @@ def main():
     with open(record, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines[:lines.index("")] + errors))
-    print(f"record in {record}")
+    print(f"record in {repository_path(record)}")
     return 0 if not errors else 1
 
 

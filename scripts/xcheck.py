@@ -37,6 +37,18 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def repository_path(path):
+    """path as the records give it, relative to the repository root"""
+    absolute = os.path.abspath(path)
+    if absolute.startswith(ROOT + os.sep):
+        return os.path.relpath(absolute, ROOT)
+    build = os.path.realpath(os.path.join(ROOT, "build"))
+    real = os.path.realpath(path)
+    if real.startswith(build + os.sep):
+        return os.path.join("build", os.path.relpath(real, build))
+    return path
+
+
 def unknown(value):
     return re.search(r"[xXzZ]", value) is not None
 
@@ -78,9 +90,9 @@ def simulate(options, top_netlist, trace):
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
-            sys.exit(f"xcheck: the simulation ran past {options.timeout} s ({log_path})")
+            sys.exit(f"xcheck: the simulation ran past {options.timeout} s ({repository_path(log_path)})")
     if status != 0:
-        sys.exit(f"xcheck: the simulation exited with {status} ({log_path})")
+        sys.exit(f"xcheck: the simulation exited with {status} ({repository_path(log_path)})")
 
 
 def read_trace(path, cycles):
@@ -91,13 +103,13 @@ def read_trace(path, cycles):
             fields = line.split()
             if len(fields) != 20 or int(fields[0]) != number or len(fields[6]) != 8 \
                     or len(fields[7]) != ENGINES or len(fields[8]) != ENGINES:
-                sys.exit(f"xcheck: {path}:{number + 1}: cannot parse '{line.strip()}'")
+                sys.exit(f"xcheck: {repository_path(path)}:{number + 1}: cannot parse '{line.strip()}'")
             bits = fields[2:6] + list(reversed(fields[6])) + list(reversed(fields[7])) + list(reversed(fields[8]))
             controls = dict(zip(CONTROLS, bits))
             data = dict(zip([name for name, _ in DATA], fields[9:20]))
             rows.append((fields[1], controls, data))
     if len(rows) != cycles:
-        sys.exit(f"xcheck: {path} holds {len(rows)} edges, {cycles} expected")
+        sys.exit(f"xcheck: {repository_path(path)} holds {len(rows)} edges, {cycles} expected")
     return rows
 
 
@@ -175,9 +187,9 @@ def main():
     status = "PASS" if not errors else "FAIL"
     lines = [f"four-state reset check {status}",
              f"date           {datetime.datetime.now().astimezone().isoformat(timespec='seconds')}",
-             f"top netlist    {os.path.abspath(top_netlist)}  sha256 {sha256(top_netlist)}",
-             f"engine netlist {os.path.abspath(options.engine_netlist)}  sha256 {sha256(options.engine_netlist)}"]
-    lines += [f"written from   {os.path.abspath(path)}  sha256 {sha256(path)}" for path in options.source]
+             f"top netlist    {repository_path(top_netlist)}  sha256 {sha256(top_netlist)}",
+             f"engine netlist {repository_path(options.engine_netlist)}  sha256 {sha256(options.engine_netlist)}"]
+    lines += [f"written from   {repository_path(path)}  sha256 {sha256(path)}" for path in options.source]
     if change:
         lines.append(f"scratch change {change}")
     lines += [f"run            all flops and memories unknown at start, rst_n low for {RESET_EDGES} edges, "
@@ -195,7 +207,7 @@ def main():
     with open(record, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines[:lines.index("")] + errors))
-    print(f"record in {record}")
+    print(f"record in {repository_path(record)}")
     return 0 if not errors else 1
 
 
