@@ -150,6 +150,32 @@ views: views-engine views-top gds
 	cp build/$(ENGINE)/final.gds $(ENGINE_VIEWS)/$(ENGINE).gds
 	cp build/$(TOP)/final.gds build/$(TOP)/views/$(TOP).gds
 
+# read-back of the hand-off views as an integrator reads them, against the kit's own LEF and Liberty
+# It takes the views as they stand and rebuilds nothing. Each bad run damages one input of the top, which must fail.
+.PHONY: check-views check-views-bad
+VIEWS_CHECK_DIR = build/views_readback
+VIEWS_CHECK_ARGS = --router "$(PNR)" --kit $(KIT) --sram-lef $(SRAM_LEF) --sram-lib $(SRAM_LIB) \
+  --engine-views $(ENGINE_VIEWS) --top-views build/$(TOP)/views --engine-modes $(MODES_$(ENGINE)) \
+  --top-modes $(MODES_$(TOP)) --build $(VIEWS_CHECK_DIR)
+
+check-views:
+	$(KLAYOUT_PYTHON) scripts/views_readback.py $(VIEWS_CHECK_ARGS)
+
+check-views-bad:
+	@for kind in sdc netlist gds; do \
+	  ! $(KLAYOUT_PYTHON) scripts/views_readback.py $(VIEWS_CHECK_ARGS) --bad $$kind > /dev/null || exit 1; \
+	done
+	@grep -q '^FAIL $(TOP) constraints func: .* 1 unmatched' $(VIEWS_CHECK_DIR)/views_readback_bad_sdc.txt
+	@grep -q '^FAIL $(TOP) link: .* 7 $(SRAM) (expected 8)' $(VIEWS_CHECK_DIR)/views_readback_bad_netlist.txt
+	@grep -q '^FAIL $(TOP) parasitics slow: ' $(VIEWS_CHECK_DIR)/views_readback_bad_netlist.txt
+	@grep -q '^FAIL $(TOP) gds: .* 7 $(SRAM) (expected 8)' $(VIEWS_CHECK_DIR)/views_readback_bad_gds.txt
+	@echo "an SDC command on a missing port, a netlist without one bank and a GDS without one bank each fail"
+
+# the engine abstract's tables in the integration notes, written from its LEF
+.PHONY: engine-abstract-table
+engine-abstract-table:
+	$(PYTHON) scripts/lef_pins.py $(ENGINE_LEF) --out doc/engine_abstract.inc
+
 # GDS: the routed DEF with the layouts of the kit's cells, the banks and, at the top, the engine
 # The engine's pins are copied onto the drawing datatype, where the top's wires meet them.
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -408,7 +434,7 @@ check-routed: views-engine gds-engine route-top
 # project's own checks on what it leaves.
 signoff:
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory check-scan check-x check-latency signoff-checks equiv-layout-engine equiv-layout-top
+	$(MAKE) --no-print-directory views check-views check-scan check-x check-latency check-bist-netlist signoff-checks equiv-layout-engine equiv-layout-top
 
 lock:
 	signoff lock

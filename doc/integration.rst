@@ -14,18 +14,130 @@ Hand-off views
 File                                         Content
 ===========================================  ==========================================================
 ``abingdon_corr.gds``                        the top with the engines' and the banks' layouts merged in
-``abingdon_corr.lef``                        the top's abstract (pins on met2 and met3, met1 to met5 used)
+``abingdon_corr.lef``                        the top's abstract (signal pins on met2 at the south edge and
+                                             on met3 at the west and east edges, supply pins on met5)
 ``abingdon_corr_<corner>.lib``               timing views at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
 ``abingdon_corr.v``                          the routed netlist, engines and banks as instances
 ``abingdon_corr_<slow|typical|fast>.spef``   parasitics of the top, engines as instances
 ``abingdon_corr_<func|bist|shift>.sdc``      the constraints of each mode
-``corr_engine.*``                            the same views of the engine, whose abstract is the one the
-                                             top was built with
+``corr_engine.*``                            the same views of the engine, with the constraints of
+                                             ``func`` and ``shift``, whose abstract and timing views are
+                                             the ones the top was built with
 ===========================================  ==========================================================
 
 Each timing view is written in a session with one corner loaded, from constraints without the input driver,
-so that a view's arcs do not carry the slow clock-to-output or the clock port's driver. The engine's port
-budgets are in the specification's port budget section; its abstract has its supply straps on met4 as pins.
+so that a view's arcs do not carry the slow clock-to-output or the clock port's driver.
+
+``make check-views`` reads every view back once, as an integrator would, and writes
+``runs/views_readback.txt``. It takes the views as they stand and rebuilds nothing, and ``make signoff``
+runs it after building the views. Each level is read in a router session of its own, against the PDK's own
+technology LEF (``sky130_fd_sc_hd__nom.tlef``), cell LEF and cell Liberty of each corner rather than the
+flow's copies. The top also reads the bank's LEF and Liberty from ``build/sram`` and the engine's abstract
+and timing views. Each parasitics file and each constraints file is read on a fresh link of the netlist.
+Any warning or error of a read fails its item, as does a missing file, item or session. The GDS files are
+read with KLayout. The read-back checks names, counts and directions only. Timing, layout against netlist
+and DRC are left to sign-off and the flat timing check.
+
+====================  ==========================================  ==========================================
+Item                  ``corr_engine``                             ``abingdon_corr``
+====================  ==========================================  ==========================================
+Netlist, linked       30,176 instances of 159 cells, 95 ports     28,262 instances of 182 cells, 236 ports,
+                                                                  4 ``corr_engine`` and 8 banks
+Abstract              703.34 x 641.92 um, 95 signal pins,         3,074.18 x 1,923.04 um, 236 signal pins,
+                      ``VPWR`` and ``VGND``                       ``VPWR`` and ``VGND``
+Timing views          95 pins in each of the three                236 pins in each of the three
+Parasitics            every driver with a load annotated in       every driver with a load annotated in
+                      each of the three                           each of the three
+Constraints           ``func`` and ``shift``, 292 commands        ``func`` and ``bist``, 725 commands each,
+                      each, ``clk`` at 10.0 and 40.0 ns           ``shift``, 717, ``clk`` at 10.0, 10.0 and
+                                                                  40.0 ns
+GDS                   top cell ``corr_engine``, 175 cells         top cell ``abingdon_corr``, 382 cells,
+                                                                  4 ``corr_engine`` and 8 banks
+====================  ==========================================  ==========================================
+
+In the recorded run of 2026-12-23 every item passed, with no warning from any read and no unmatched object. The pins
+of every abstract and timing view match the netlist's ports by name and direction. The drivers that carry no
+parasitics drive no wire: in the engine two unused carry outputs of full adders, and at the top its 33 tie
+cells, the ``dump_a_valid`` and ``dump_b_valid`` outputs of the four engines, which the top leaves open,
+and 75 cells named ``antload*`` with open outputs. No cell of either GDS is unresolved or empty, and the
+engine cell inside the top's GDS has the outline and instances of the engine's own GDS. The engines are
+placed unrotated with their origins at x = 70.38, 813.74, 1,557.10 and 2,300.46 um and y = 641.12 um. The
+south banks are unrotated and the north banks mirrored about the x axis.
+
+``make check-views-bad`` shows that the read-back fails on a damaged copy of one input of the top, each
+written to ``build/views_readback/bad``:
+
+* the ``func`` constraints with one more command, an input delay on the port ``smp_in_spare``, which does
+  not exist, fail as one unmatched object;
+* the netlist without ``u_bank3.u_bank_ram.u_sram`` fails its link with 7 banks of 8 and 64 nets without a
+  driver, and each parasitics file then fails on the pins of that bank (369 at the slow corner);
+* the GDS without one bank fails with 7 banks of 8.
+
+Engine abstract
+---------------
+
+The engine's abstract, ``build/corr_engine/views/corr_engine.lef``, is the view that the top was placed and
+routed with. Its 95 signal pins lie on met2 at the north and south edges only, each 0.14 um wide and 0.49 um
+deep, so the top reaches every pin on met2 from outside the outline. The supply pins are seven ``VPWR`` and
+seven ``VGND`` straps on met4, 1.60 um wide and alternating 50 um apart, which the top's met5 straps join by
+vias. They also hold the ends of the met1 rails at the west and east edges. The obstructions cover li1 to
+met4 over the whole outline, with windows around the signal pins on met2 and around the rail ends on met1,
+while on met4 only the straps themselves are open. met3 is closed and met5 is free, so the top can route
+across an engine on met5 alone.
+
+The tables below are generated by ``scripts/lef_pins.py`` from that LEF (``make engine-abstract-table``).
+
+.. include:: engine_abstract.inc
+
+The obstructions, the ``VGND`` straps and the layout reach 0.24 um beyond the outline at the north and
+south edges (half a met1 rail), and the layout's nwell reaches 0.19 um beyond it at the west and east edges.
+Any placement of the engine must keep that margin clear. The top keeps 40.02 um between engines and 178.02 um
+between an engine and its banks.
+
+Engine budgets and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's port budgets are those of the specification's engine budgets. They count from the mean clock
+arrival at the registers, with 0.3 ns setup and 50 ps hold uncertainty and a minimum delay of 0.0 ns at every
+port. The top's ``bist`` mode reaches the engines as ``func``. The table sets each budget beside the worst
+functional path across the engine boundary in the flat timing record (the run of 2026-12-23, both levels
+from their sign-off netlists and parasitics). That record leaves out scan data and ``scan_en``. It splits each
+path at the engine pin into the part outside the engine, counted from the launching register's clock pin,
+the wire across the boundary, and the part inside the engine up to the capturing pin. Delays are in ns. The
+``func`` and ``bist`` rows of the record are equal in every figure and share a row here.
+
+==========  =========  ========================  ============  =====  ======  =============================  =======  =====  ======
+Mode        Direction  Budget                    Corner        Check  Slack   Engine pin                     Outside  Wire   Inside
+==========  =========  ========================  ============  =====  ======  =============================  =======  =====  ======
+func, bist  into       input 6.0, inside 3.7     ss_100C_1v60  setup  5.978   ``u_engine0/smp_data[35]``     2.117    0.001  0.873
+func, bist  into       minimum 0.0               ss_100C_1v60  hold   0.967   ``u_engine2/smp_data[6]``      0.604    0.001  0.476
+func, bist  into       input 6.0, inside 3.7     ff_n40C_1v95  setup  8.497   ``u_engine0/smp_data[35]``     0.693    0.000  0.294
+func, bist  into       minimum 0.0               ff_n40C_1v95  hold   0.252   ``u_engine2/smp_data[44]``     0.219    0.000  0.148
+func, bist  out of     output 6.0, inside 3.7    ss_100C_1v60  setup  6.528   ``u_engine3/dump_b_data[1]``   0.969    0.005  1.492
+func, bist  out of     minimum 0.0               ss_100C_1v60  hold   0.976   ``u_engine2/dump_a_data[6]``   0.000    0.000  0.933
+func, bist  out of     output 6.0, inside 3.7    ff_n40C_1v95  setup  8.651   ``u_engine0/dump_b_data[11]``  0.295    0.000  0.487
+func, bist  out of     minimum 0.0               ff_n40C_1v95  hold   0.304   ``u_engine2/dump_a_data[6]``   0.000    0.001  0.331
+shift       into       input 20.0, inside 19.7   ss_100C_1v60  setup  35.978  ``u_engine0/smp_data[35]``     2.117    0.001  0.873
+shift       into       minimum 0.0               ss_100C_1v60  hold   0.967   ``u_engine2/smp_data[6]``      0.604    0.001  0.476
+shift       into       input 20.0, inside 19.7   ff_n40C_1v95  setup  38.497  ``u_engine0/smp_data[35]``     0.693    0.000  0.294
+shift       into       minimum 0.0               ff_n40C_1v95  hold   0.252   ``u_engine2/smp_data[44]``     0.219    0.000  0.148
+shift       out of     output 20.0, inside 19.7  ss_100C_1v60  setup  36.528  ``u_engine3/dump_b_data[1]``   0.969    0.005  1.492
+shift       out of     minimum 0.0               ss_100C_1v60  hold   0.976   ``u_engine2/dump_a_data[6]``   0.000    0.000  0.933
+shift       out of     output 20.0, inside 19.7  ff_n40C_1v95  setup  38.651  ``u_engine0/dump_b_data[11]``  0.295    0.000  0.487
+shift       out of     minimum 0.0               ff_n40C_1v95  hold   0.304   ``u_engine2/dump_a_data[6]``   0.000    0.001  0.331
+==========  =========  ========================  ============  =====  ======  =============================  =======  =====  ======
+
+The inside part is set by the engine's own layout, and the engine's sign-off holds every port to its
+budget. On the worst paths above it is at most 1.492 ns (to ``dump_b_data[1]`` at the slow corner) against
+the 3.7 ns. The outside part is the top's and is what another placement of the engine changes. It leaves out
+the clock skew between the levels, which the 6.0 ns include at up to 0.3 ns, so the top's side of a path is
+within budget while its outside part stays under 5.7 ns, less the setup time of the top's register that
+captures an engine output. On the worst paths it is at most 2.117 ns
+(from the staging register of ``smp_data[35]`` at the slow corner). Hold is met on every functional path
+across the boundary, by at least 0.252 ns at the fast corner. The scan data paths, which the table leaves out,
+run between the top's scan ports and the engines and are bound by the top's port budgets. Their worst in the
+record is 1.889 ns of setup slack into ``u_engine1`` at the slow corner and 0.217 ns of hold slack into
+``u_engine3`` at the fast corner, both in ``func``.
 
 Supplies
 --------
