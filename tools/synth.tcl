@@ -42,6 +42,12 @@ set_reset_inputs rst_n
 set_thread_count $::env(THREADS)
 
 # design
+# With SYNTH_KEEP_MODULES set to 1 every module is built apart, and the netlist is written flat with each cell
+# named by the path of its module, so that cells can be counted by unit.
+set keep_modules [expr {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) eq "1"}]
+if {$keep_modules} {
+    set_keep_hierarchy -all
+}
 set boxes {}
 foreach box $::env(BLACKBOXES) {
     lappend boxes -blackbox $box
@@ -59,7 +65,11 @@ synthesize -effort high -stages $out/stages
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
-write_netlist $out/$level.v
+if {$keep_modules} {
+    write_netlist -flat -paths $out/$level.v
+} else {
+    write_netlist $out/$level.v
+}
 write_register_record $out/registers.tsv
 write_reference -findings $out/reference.findings $out/reference.v
 
