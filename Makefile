@@ -79,6 +79,24 @@ synth-engine:
 synth-top: views-engine
 	$(call synthesize,$(TOP),$(TOP_RTL),$(SRAM_KIT_LIB) $(ENGINE_LIB),$(SRAM_KIT_LEF) $(ENGINE_LEF),$(ENGINE))
 
+# The engine by unit: a synthesis of its own that keeps every module apart, against the flat synthesis and the
+# placed engine's scan swap, which it reads as they stand.
+.PHONY: synth-engine-units
+UNITS_DIR = build/$(ENGINE)/units
+SLOW_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+synth-engine-units:
+	@mkdir -p $(UNITS_DIR)
+	@LEVEL=$(ENGINE) OUT_DIR=$(UNITS_DIR) THREADS=$(SYNTH_THREADS) RTL_FILES="$(ENGINE_RTL)" \
+	  SDC_FILE=constraints/$(ENGINE)_func.sdc SDC_MERGED=1 MACRO_LIBS= MACRO_LEFS= BLACKBOXES= SYNTH_KEEP_MODULES=1 \
+	  $(STAMP) $(UNITS_DIR)/inputs.sha256 --in $(ENGINE_RTL) constraints tools/synth.tcl \
+	    --out $(UNITS_DIR)/$(ENGINE).v $(UNITS_DIR)/report.txt \
+	    --env LEVEL RTL_FILES SDC_FILE SDC_MERGED SYNTH_KEEP_MODULES PDK_ROOT -- \
+	    sh -c '$(SYNTH_CMD) > $(UNITS_DIR)/synth.log 2>&1 || { tail -n 40 $(UNITS_DIR)/synth.log; exit 1; }'
+	$(PYTHON) scripts/engine_units.py --netlist $(UNITS_DIR)/$(ENGINE).v --lib $(SLOW_LIB) \
+	  --flat-report build/$(ENGINE)/synth/report.txt --scan-swap build/$(ENGINE)/reports/scan_swap.txt \
+	  --output $(UNITS_DIR)/units.txt
+
 # layout
 # The stages read the merged constraints, in which scan_en and the BIST mode are free, so that repair sees the
 # paths of every mode.
@@ -363,6 +381,18 @@ check-ir-share:
 	  --report $(TOP)=$(SIGNOFF_DIR)/$(TOP)/report.json
 
 signoff-checks: check-flat-timing check-clock-skew check-ir-share
+
+# The routed levels' cells by class, held to sign-off's placed count, area and utilization; the bad run adds a
+# cell that no rule knows to the engine, which must fail.
+.PHONY: cell-classes cell-classes-bad
+cell-classes:
+	$(PYTHON) scripts/cell_classes.py --signoff $(SIGNOFF_DIR) --output runs/cell_classes.txt
+
+cell-classes-bad:
+	@mkdir -p $(CHECKS2_DIR)
+	@! $(PYTHON) scripts/cell_classes.py --signoff $(SIGNOFF_DIR) --spoil > $(CHECKS2_DIR)/cell_classes_bad.txt 2>&1
+	@grep -q '^cell_classes: $(ENGINE): no rule classifies 1 cells: eco_patch1 ' $(CHECKS2_DIR)/cell_classes_bad.txt
+	@echo "a cell that no rule knows fails the classification"
 
 # The last netlist of a level is its routed one, unless a stage has run since, or else one written from the DEF
 # of its last stage. It is copied first, so that a layout run in the meantime cannot change it under the checker.

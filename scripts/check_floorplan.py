@@ -180,29 +180,32 @@ class Report:
         return [key for key, values in self.results.items() if not all(values)]
 
 
+# Fill and decap cells only close the rows, so they are left out of the cells.
 def cell_area(design, sizes):
     cells = taps = 0.0
     for component in design["components"].values():
         width, height, kind = sizes[component["master"]]
         if kind == "CORE WELLTAP":
             taps += width * height
-        else:
+        elif kind != "CORE SPACER" and not re.search(r"__decap_\d+$", component["master"]):
             cells += width * height
     return cells, taps
 
 
-# The specification counts the taps with the cells. The outline is sized on the synthesized cells with
-# their scan twins, which the scan stage holds before any placement; the placed design adds what repair put in.
-def check_utilization(report, design, sizes, floorplanned, settings, target, row_height):
-    core = sum(count_x * step_x * count_y * row_height for x, y, count_x, count_y, step_x, step_y in design["rows"])
+# The specification holds the routed engine to the target with the taps counted as cells and fill left out, as
+# sign-off measures it. The outline is sized on the synthesized cells with their scan twins, which the scan stage
+# holds before any placement; placement, the clock tree and the repairs after it add the rest.
+def check_utilization(report, routed, sizes, floorplanned, placed, settings, target, row_height):
+    core = sum(count_x * step_x * count_y * row_height for x, y, count_x, count_y, step_x, step_y in routed["rows"])
     low, high = target
     setting = float(settings.get("utilization", "nan"))
     report.check("utilization", low <= setting <= high, f"the flow sizes the outline for {100 * setting:.0f}%")
-    cells, taps = cell_area(floorplanned, sizes)
-    print(f"note: before placement {100 * (cells + taps) / core:.1f}% of the core in cells with scan flops and taps")
-    cells, taps = cell_area(design, sizes)
+    for stage, design in (("before placement", floorplanned), ("placed", placed)):
+        cells, taps = cell_area(design, sizes)
+        print(f"note: {stage} {100 * (cells + taps) / core:.1f}% of the core in cells and taps")
+    cells, taps = cell_area(routed, sizes)
     report.check("utilization", low <= (cells + taps) / core <= high,
-                 f"placed, {100 * (cells + taps) / core:.1f}% of the core in cells and taps "
+                 f"routed, {100 * (cells + taps) / core:.2f}% of the core in cells and taps, fill aside "
                  f"({100 * cells / core:.1f}% without taps), target {100 * low:.0f} to {100 * high:.0f}%")
 
 
@@ -436,9 +439,11 @@ def main():
                                  f"{SRAM}.lef"))
         views = os.environ.get("ENGINE_VIEWS", os.path.join(os.path.dirname(os.path.abspath(build)), ENGINE, "views"))
         lefs.append(os.path.join(views, f"{ENGINE}.lef"))
-    for path in lefs + [os.path.join(build, name) for name in ("place.def", "scan.def", "scan_chains.tsv")]:
+    inputs = ("place.def", "scan.def", "scan_chains.tsv") + (("final.def",) if options.level == ENGINE else ())
+    for path in lefs + [os.path.join(build, name) for name in inputs]:
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: {path} is missing")
+    routed = read_def(os.path.join(build, "final.def")) if options.level == ENGINE else None
     sizes = read_sizes(lefs)
     design = read_def(os.path.join(build, "place.def"))
     settings = read_settings(os.path.join(root, "flow", f"{options.level}.tcl"))
@@ -454,13 +459,12 @@ def main():
             sys.exit(f"check_floorplan: the spoil {options.spoil} needs the top level")
         if options.spoil in ENGINE_SPOILS and options.level != ENGINE:
             sys.exit(f"check_floorplan: the spoil {options.spoil} needs the engine")
-        spoil(options.spoil, design, chains, sizes)
+        spoil(options.spoil, routed if options.spoil == "core-rows" else design, chains, sizes)
 
     report = Report()
     if options.level == ENGINE:
-        check_utilization(report, design, sizes, read_def(os.path.join(build, "scan.def")), settings,
-                          target["utilization"],
-                          sizes[("SITE", "unithd")][1])
+        check_utilization(report, routed, sizes, read_def(os.path.join(build, "scan.def")), design, settings,
+                          target["utilization"], sizes[("SITE", "unithd")][1])
     else:
         check_top(report, design, sizes, settings, target)
     check_pins(report, design, target)
