@@ -351,6 +351,19 @@ check-x: route-engine route-top
 check-latency: route-engine route-top
 	$(PYTHON) scripts/latency.py $(NETLIST_CHECK_ARGS)
 
+# memory BIST on the routed netlists: every bank passes, and each is reported failed under the fault model
+# The simulations share $(THREADS) processors, because the simulator starts threads of its own.
+.PHONY: check-bist-netlist check-bist-netlist-bad
+BIST_NETLIST_ARGS = $(NETLIST_CHECK_ARGS) --jobs $(THREADS) --cpus $(THREADS)
+
+check-bist-netlist: route-engine route-top
+	$(PYTHON) scripts/bist_netlist.py $(BIST_NETLIST_ARGS)
+
+check-bist-netlist-bad: route-engine route-top
+	@! $(PYTHON) scripts/bist_netlist.py $(BIST_NETLIST_ARGS) --bad
+	@grep -q '^stuck0_bank4: bist_pass ef at bist_done, ff expected' runs/bist_netlist_bad.txt
+	@echo "a run that expects every bank to pass with a fault in bank 4 fails the check"
+
 # flat timing, clock skew, IR share and equivalence of the layout netlists
 # The flat checks read the netlists and parasitics that the sign-off runs of both levels leave in build/signoff.
 # FLAT_* name others, such as a placed trial with estimated wires, and FLAT_NOTE goes into the records.
@@ -449,7 +462,8 @@ equiv-layout-engine-bad:
 CI_STEPS = check-tools lock check-map lint design-engine design-top check-sram-lef place-engine place-top \
            route-engine route-top check-route check-route-spoil check-routed \
            equiv-engine equiv-top equiv-layout-engine equiv-layout-top \
-           check-floorplan check-floorplan-spoils early check-scan check-x check-latency
+           check-floorplan check-floorplan-spoils early check-scan check-x check-latency check-bist-netlist \
+           prove-header18 prove-header18-bad
 
 # The routed levels are held to sign-off's layout and timing checks that need no GDS: an illegal macro, an
 # unconnected supply, an unrouted net or a router violation, an unconstrained endpoint, a constraint that
@@ -464,7 +478,7 @@ check-routed: views-engine gds-engine route-top
 # project's own checks on what it leaves.
 signoff:
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory views check-views check-scan check-x check-latency check-bist-netlist signoff-checks equiv-layout-engine equiv-layout-top
+	$(MAKE) --no-print-directory views check-views check-scan check-x check-latency check-bist-netlist signoff-checks cell-classes equiv-layout-engine equiv-layout-top
 
 lock:
 	signoff lock
