@@ -439,6 +439,7 @@ equiv-layout-top:
 check-flat-timing-bad:
 	@! $(PYTHON) scripts/flat_timing.py --check timing --bad $(FLAT_ARGS)
 	@grep -q '^func,ss_100C_1v60,out_of,setup,-' $(CHECKS2_DIR)/flat_timing_bad/flat_timing_bad.txt
+	@grep -q '^functional,func,ss_100C_1v60,out_of,setup,-' $(CHECKS2_DIR)/flat_timing_bad/flat_timing_bad.txt
 	@echo "the damaged boundary nets fail flat timing"
 
 check-clock-skew-bad:
