@@ -55,5 +55,8 @@ define mutant_equivalence
 	$(PYTHON) tools/hooks/mutant_equiv.py --module $(1) --rtl $(2) --mutation $(3) --work $(4) --threads $(THREADS)
 endef
 
+# the checker's verdict on two designs that differ, which the damaged-input checks look for
+EQUIV_DIFFERENT = NOT-EQUIVALENT (exit 1)
+
 # commands that the steps above need on PATH
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
