@@ -255,7 +255,7 @@ prove-header18:
 prove-header18-bad:
 	@for case in insert18 header18_read; do \
 	  ! $(call mutant_equivalence,readout_sequencer,$(SEQUENCER_RTL),tests/cases/readout_$${case}_mutant.patch,$(PROOF_DIR)/$$case) \
-	    && grep -q 'NOT-EQUIVALENT (exit 1)' $(PROOF_DIR)/$$case/mutant.log || exit 1; \
+	    && grep -q '$(EQUIV_DIFFERENT)' $(PROOF_DIR)/$$case/mutant.log || exit 1; \
 	done
 	@echo "both changes that are not equivalent fail the proof"
 
@@ -456,7 +456,7 @@ check-ir-share-bad:
 equiv-layout-engine-bad:
 	$(call layout_netlist,$(ENGINE))
 	@! $(call equivalence_layout,$(ENGINE),$(CHECKS2_DIR)/$(ENGINE)_layout.v,$(ENGINE_RTL),,,$(CHECKS2_DIR)/equiv_$(ENGINE)_bad,--spoil)
-	@grep -q 'NOT-EQUIVALENT (exit 1)' $(CHECKS2_DIR)/equiv_$(ENGINE)_bad/equiv.log
+	@grep -q '$(EQUIV_DIFFERENT)' $(CHECKS2_DIR)/equiv_$(ENGINE)_bad/equiv.log
 	@echo "the damaged engine netlist fails equivalence"
 
 # Each step of CI runs on its own, so that one failure does not hide the rest; the last line counts them.

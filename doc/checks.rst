@@ -1,9 +1,10 @@
 Abingdon-CORR netlist checks
 ============================
 
-Three properties of the gate-level design are not measured by the sign-off command: that every scan chain
-shifts through its full length, that no control output is unknown after a reset, and the two fixed
-latencies of the specification (forward path and dump to write). Each is covered by a short simulation of
+Several properties of the gate-level design are not measured by the sign-off command: that every scan chain
+shifts through its full length, that no control output is unknown after a reset, the two fixed latencies of
+the specification (forward path and dump to write), and that the memory test passes and reports failed
+banks on the routed netlists. Each is covered by a short simulation of
 the top's netlist with four copies of the engine's netlist, the eight SRAM banks on the project's SRAM model
 and the kit's cell models, read in place from the PDK with ``FUNCTIONAL`` defined. A Python script builds
 the stimulus, runs the testbench in ``tests/``, reads the trace it writes and compares it with the
@@ -384,3 +385,47 @@ from the RTL when ``scan_en`` is left free, because the scan multiplexers then c
 The reference comes from the RTL of the working tree, so a netlist built before an RTL change fails against
 the changed RTL. The proof is of the function with scan off. The chains themselves are checked by the scan
 shift, and the capture cycle of a scan test is not covered.
+
+BIST on the routed netlists
+---------------------------
+
+``make check-bist-netlist`` runs ``scripts/bist_netlist.py`` on the routed netlists of both levels, built
+as for the other netlist checks. The BIST fault bench (``tests/bist_fault_tb.sv`` with the faulty macro
+model ``tests/cases/faulty_bank_sram.v``) runs once with no fault and once for each fault kind and bank
+mask, and once more for each bank with a stuck-at-0 cell in that bank alone. The top testbench's ``bist``
+run is added, with its reference model and its monitor of every bank access. A monitor bound to the top
+(``tests/bist_monitor.sv``) prints ``bist_pass`` at every rise of ``bist_done``.
+
+A run passes only if the simulator exits with 0, the bench ends with BENCH PASS, every march takes at least
+10,240 edges and ``bist_pass`` at each rise of ``bist_done`` equals the expected list exactly. Before it
+simulates, the script checks that each bench has a run in which every bank passes and that every bank is
+expected to fail in one fault run and to pass in another. The record is ``runs/bist_netlist.txt``.
+``make check-bist-netlist-bad`` expects every bank to pass in the run with a fault in bank 4, and passes
+only if the check then fails on that run. The runs check function with a unit delay on the flops and no
+annotated timing, and each fault model is one fixed word and bit.
+
+Hand-off view read-back
+-----------------------
+
+``make check-views`` reads the hand-off views of both levels back in fresh router sessions and KLayout, as
+the integration notes describe under Hand-off views, and writes ``runs/views_readback.txt``. Any warning of a
+read, an unmatched object, a missing file or a count other than four engines and eight banks in the top's
+netlist and GDS fails it. ``make check-views-bad`` damages the top's constraints, netlist and GDS in turn, and
+each must fail.
+
+Cells by class
+--------------
+
+``make cell-classes`` runs ``scripts/cell_classes.py`` on the routed DEFs of both levels and writes
+``runs/cell_classes.txt``, the split of the placed cells into the classes of the specification's Size
+section. Every cell must fall under exactly one rule, and the counts, area and utilization must equal the
+figures of the last sign-off run. ``make cell-classes-bad`` adds a cell that no rule knows, which must fail.
+
+Proof of the header bit 18 mutant
+---------------------------------
+
+``make prove-header18`` proves the readout sequencer with mutant 13 of the mutants check (the output of
+``header_q[18]`` inverted for every reader) equal to the unchanged sequencer at its ports, from one reset
+edge with every other input free, as ``runs/mutants.rst`` describes. ``make prove-header18-bad`` runs the same
+proof on two changes that are not equivalent, and passes only if both are found different. CI runs both.
+
