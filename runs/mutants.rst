@@ -5,8 +5,8 @@ The sign-off command's mutants check, run with ``--only lock,design,bench,mutant
 left four survivors among the 30 mutants drawn over all modules of the top (26 caught, 86.7% against a bar
 of 85%) and one among the 20 control mutants of the engine (19 caught, 95%). Each survivor was judged
 against the specification by asking whether some legal stimulus at the top's ports can show the change.
-Two of them can be shown only with a faulty memory and one only at the engine's own ports. The other two
-cannot be shown by any stimulus.
+Two of them can be shown only with a faulty memory, one only at the engine's own ports and one only at the
+SRAM pins of a bank. The last cannot be shown by any stimulus.
 
 =====  ======  ================================================  ==============================  =========================================
 Draw   Level   Change                                            Seen at the top's ports         Caught by
@@ -14,8 +14,8 @@ Draw   Level   Change                                            Seen at the top
 9      top     ``clear_q`` constant inverted, the fail flags     only after a march that failed  ``tests/bist_fault_tb.sv``,
                are not cleared when the march starts             on a fault that has gone        ``+fault=intermittent``
 13     top     ``u_readout_sequencer.header_q[18]`` inverted     never                           nothing, equivalent to the design
-24     top     bank 6 ``period_write_q`` set, not cleared,       never                           nothing, redundant by the specification
-               while the memory test stops the function
+24     top     bank 6 ``period_write_q`` set, not cleared,       at the SRAM pins of bank 6      the top bench's SRAM access check,
+               while the memory test stops the function          only                            ``+test=bist_cycles``
 29     top     bank 7 ``port0_check_q`` held low, so port 0 of   only with a fault on the        ``tests/bist_fault_tb.sv``,
                bank 7 is never compared                          port-0 read path of bank 7      ``+fault=port0 +fault_banks=a5``
 100    engine  reset term of the row clock enable of stream B    at the engine's ports only      ``tests/corr_engine_tb.sv``
@@ -57,34 +57,144 @@ Header bit 18
 -------------
 
 The mutation inverts the output of the flop for every reader, and the flop's own hold path is one of them,
-so the stored bit toggles at every edge while the header is held. The header is loaded at the edge that takes
-slot 0 and is copied into the insertion register seven edges later (six edges of insertion delay and the
-launch). Seven is odd, so the copy always has the loaded value. The words of every frame are compared in
-full, header included. Before this record no run reached a frame whose number has bit 5 set, so the run
-``+test=bist_cycles`` was added. It enters the memory test 53 times at random points of a period, each time
-cancelling one integration, then sends a packet during the last entry and reads the frame of integration 53
-with 53 frames dropped and a length of 9. Its header has bit 18 set, and the run passed with the mutant, as
-the other runs pass with bit 18 clear. No input changes the distance of seven edges, so the mutant is
-equivalent to the design, and the proof did not finish within the check's time.
+so the stored bit toggles at every edge while the header is held. The reset clears the stored bit, so the
+readers see it set. The header is loaded at the edge that takes slot 0, held through seven edges (six edges
+of insertion delay and the launch) and copied into the insertion register at the eighth. Seven is odd, so the
+copy always has the loaded value. The words of every frame are compared in full, header included. Before this
+record no run reached a frame whose number has bit 5 set, so the run ``+test=bist_cycles`` was added. It
+enters the memory test 53 times at random points of a period, each time cancelling one integration, then
+sends a packet during the last entry and reads the frame of integration 53 with 53 frames dropped and a
+length of 9. Its header has bit 18 set, and the run passed with the mutant, as the other runs pass with bit
+18 clear. The mutants check's own proof did not finish within its time.
+
+The equivalence checker proves the mutant equivalent to the design at the readout sequencer's ports::
+
+    make prove-header18
+
+The change is kept as a patch of the sequencer, ``tests/cases/readout_header18_mutant.patch``, written as
+the check's mutated netlist reads: the stored bit is cleared by the reset, and every reader, the hold path
+included, takes it inverted. Synthesis builds a netlist of the patched copy. That netlist is proved first
+against the copy's own reference from any power-up, and then against the reference of the unchanged
+sequencer from one edge with ``rst_n`` low in both designs. After that edge every input is free, ``rst_n``
+included. Both proofs must end with exit 0. On four cores the proof of the netlist against the copy took
+0.3 s and the proof against the unchanged sequencer 38.1 s, and both ended equivalent with exit 0. The
+checker's verdict lines are kept in ``tools/logs/prove_header18.txt``.
+
+No depth had to be chosen, and the checker has none to set. The proof from reset is not a bounded run. Its
+certificate is a relation between the registers of both designs that holds in every state reached after the
+reset, so it covers the copy at the eighth edge after a load, and any later edge. Its search does reach that
+far, as the second bad case below shows.
+
+The only assumption is that reset edge. All 204 register bits of the sequencer are set by its reset, and the
+specification's reset of at least four edges holds the readout region in reset for at least three, so the top
+always gives the sequencer that edge. The messages, ``bist_stop`` and ``word_sent`` stay free, so nothing is
+assumed of the units that drive them. No input can load the header again, or copy it, within the eight
+edges, because a slot is decided only at a tick of the sequencer's own window counter, every 32 edges. Without
+the reset edge the same pair stays undecided (exit 2 after 76 s in a run by hand), with no
+relation between the registers found. A state that no reset reaches, such as a header waiting in the
+insertion delay while another is being inserted, can copy the toggling bit at both parities.
+
+``make prove-header18-bad`` runs the same proof on two changes that are not equivalent, and passes only if
+each is found different (exit 1) while its netlist proof passes:
+
+=======================================  ===========================================  ==============================
+Patch in ``tests/cases``                 Change                                       Result
+=======================================  ===========================================  ==============================
+``readout_insert18_mutant.patch``        ``insert_data_q[18]`` inverted at its        different (exit 1),
+                                         output                                       0.3 s; ``insert_data[18]``
+                                                                                      differs after the reset edge
+``readout_header18_read_mutant.patch``   ``header_q[18]`` inverted where the          different (exit 1),
+                                         insertion register copies it, the flop       2.2 s; in a trace of 108
+                                         keeping its own value                        edges from the reset edge,
+                                                                                      the first header is loaded
+                                                                                      at edge 100 and copied at
+                                                                                      edge 108
+=======================================  ===========================================  ==============================
+
+Every header bit has the same copy distance, so no other header bit gives a bad case. Survivor 13 is
+therefore proved equivalent to the design from reset. The mutants check still counts it as a survivor,
+because its own proof does not finish.
 
 Bank 6 writes during BIST
 -------------------------
 
-With the constant inverted, bank 6 keeps its write enable through the memory test and issues
-read-modify-writes in its dump slots until its first period latch after the hand-back. In the
-``bist_cycles`` run a scratch probe counted 4,937 port-0 writes to bank 6 with the mutant against 2,646
-without it, and the run passed. None of these words reaches a frame, for three reasons given by the
-specification:
+With the constant inverted, bank 6 keeps its write flag through the memory test and issues
+read-modify-writes in its dump slots until its first period latch after the hand-back. None of these words
+reaches a frame. A slot decided at X + 4 or later is zero-filled and issues no read, and the next integration
+writes every word of its half in its first dump period before any frame reads that half. The change is seen
+only at the bank's SRAM pins, where the specification's rule applies that dump periods belonging to no
+integration (period 0 after reset, and the periods during BIST) are neither read nor written.
 
-* a slot of bank 6 decided at X + 3 or earlier is decided 94 edges after the bank's word 0, so X comes
-  after the period's last dump word (89 edges after word 0), and the window's reads end 127 edges after
-  word 0, long before the next dump slot;
-* every slot decided at X + 4 or later is zero-filled and issues no read;
-* the next integration that uses a half writes every word of it in its first dump period without reading,
-  before any frame reads that half, and the stray writes all come earlier.
+The top bench now holds every bank to that rule in every run. Both SRAM models, ``tb/models`` for
+``make bench`` and ``tests/cases/faulty_bank_sram.v`` for sign-off, declare the package ``sram_access_pkg``
+alike and report every access that the macro latches, with the bank number taken from ``u_bank<N>`` in the
+instance path, which the RTL and both netlists keep. Only the top bench sets the package's ``enabled`` bit.
+At each falling edge the bench takes the accesses latched at the last rising edge T and accepts only these:
 
-The specification's rule that periods during BIST are neither read nor written therefore has no effect at
-the ports, and no bench can test it.
+=================================  ===========================================================================
+Access latched at edge T           Accepted when
+=================================  ===========================================================================
+port-0 write                       the dump word taken at E = T - 3 = 256P + 32b + 4 + w (w < 90 at 3 lags)
+                                   is in a dump period P of integration n, and the address is {n mod 2, w}
+port-1 read                        the same with E = T - 1, or read i of a readout slot of bank b decided
+                                   with data at D, with T = D + 4 + i and the slot's address
+any access, X < T <= Y + 4         all eight banks latch the same access (the march), and ``bist_done`` is
+                                   still low
+=================================  ===========================================================================
+
+An entry at X drops the dump words of the integrations that started at or before X once E > X + 3. The
+specification gives that edge only for the readout, whose slots decided from X + 4 on are zero-filled, and
+the check holds the read-modify-write to the same, so the last dump word may be read at X + 4 and written at
+X + 6. The march's stop after Y is given the same four edges. Once the march has started, no other access may
+come before Y + 4, and port 0 reads only in the march. For every bank this leaves:
+
+* from X + 7 to the march's first access, no write, and reads only for a readout slot decided by X + 3,
+  which end by X + 36;
+* from Y + 5 and the drain's end on, no access at all until the word-0 write of the integration that
+  starts at the first boundary B = 256P >= Y + 16, at B + 32b + 7 (E + 3 of word 0);
+* after a reset, no access until the word-0 write of integration 0 at 256 + 32b + 7.
+
+The edge at which the bank units enter reset, the second after ``rst_n`` is sampled low, still latches what
+they issued before it and is judged against the integrations before the reset. A bank that the model never
+reported fails the run, so an instance path without ``u_bank<N>`` cannot leave the check empty; with the name
+changed in a scratch copy of the model every run failed with ``the SRAM model reported no access of bank 0``.
+
+On the unchanged design the ``bist`` run prints in Verilator::
+
+    sram accesses: 429412 checked, 21078 march edges, 7 memory test entries
+    after an entry: read-modify-write reads to X + 3, writes to X + 5, readout reads to X + 36
+    march: first access at X + 52 to X + 52, last at Y + 2
+    first access of a bank after a reset or a hand-back: B + 32b + 7 to B + 32b + 7
+
+The run of ``make bench`` and the gate-level runs of sign-off count other totals, from stimulus of their own,
+and print the same edges. The design takes its last dump word at X + 2, one edge inside the allowance, and its
+march ends at Y + 2.
+
+The mutants check of the quick sign-off now catches mutant 24 with the top bench in ``+test=bist_cycles``,
+where the first entry falls outside bank 6's dump slots and the stray writes start after the hand-back::
+
+    ERROR edge 501 (T 494): bank 6 port-0 write of address 027 latched at T 494 (memory test entered at
+      X = 383 and left at Y = 489, Y + 5): word 39 of integration 0 is taken at edge 491, after the stop at X + 3
+
+``tests/cases/bank6_write_flag_mutant.patch`` is the same change as a deliberate test mutation (the flag set
+in bank 6 alone). Applied with ``patch -p1`` to a copy of ``rtl/`` and built in Verilator with ``--no-assert``,
+as the mutants check's netlists carry no assertions, it fails ``+test=bist_cycles`` with the line above and
+``+test=bist`` in the drain of its first entry (X = 0, with ``bist_en`` high through the reset), because bank
+6's dump slots wrap past count 0::
+
+    ERROR edge 11 (T 4): bank 6 port-1 read of address 03f latched at T 4 (memory test entered at X = 0,
+      X + 4): dump period -1 of the bank belongs to no integration
+
+With the RTL's assertions in place, as the simulator of ``make bench`` and Verilator build by default, the
+bank unit's own ``dump_write_taken`` (``bank 6: dump word outside the bank's write slots``) fails as well.
+The mutants check never sees those assertions, which is why the mutant survived before.
+
+The check does not cover everything. The stop edges X + 3 and Y + 4 are the check's reading, because the
+specification gives none for the bank units. The march is recognised by all eight banks latching alike, and
+its order and data are left to the BIST runs and the fault test. A read in the first dump period of an
+integration is accepted, since the table in "Read-modify-write, edge by edge" gives ``csb1`` low at E in every
+period, although the design issues none. The check also requires no access to happen, so a missing write
+shows only in the frames.
 
 Engine row clock enable
 -----------------------
@@ -104,11 +214,16 @@ Results
 ==============================================  ===========================  ===========================
 Run                                             Top: all, control            Engine: all, control
 ==============================================  ===========================  ===========================
-Configuration as it stands                      26 of 30, 20 of 20           30 of 30, 19 of 20
+Configuration of the first run                  26 of 30, 20 of 20           30 of 30, 19 of 20
                                                 (survivors 9, 13, 24, 29)    (survivor 100)
 With the fault test and the engine testbench    28 of 30, 20 of 20           30 of 30, 20 of 20
 as extra benches, the fault model as the        (survivors 13, 24)
 SRAM's model and ``+test=bist_cycles``
+Configuration as it stands, with the fault      29 of 30, 20 of 20           not run
+test as extra bench and the SRAM access         (survivor 13)
+check in the top bench
+The same, top bench alone                       27 of 30, 20 of 20           not run
+                                                (survivors 9, 13, 29)
 ==============================================  ===========================  ===========================
 
 The second row comes from a trial configuration that differs from the project's in those lines alone. The
@@ -116,6 +231,19 @@ command counts extra benches for the check but not at a release, where the top b
 (86.7%) and the engine 19 of 20. The seven runs of the top bench took 7.4 s together in Verilator, and the
 seven runs of the fault test 5.1 s. the bench runner in ``tools/`` still runs the fault test on bank 3 only
 (``stuck1``, ``stuck0``, ``coupling`` and ``none``), and the new kinds were run by hand.
+
+The last two rows come from the top's quick sign-off on the bench of this record (``signoff run
+signoff/abingdon_corr.toml --only lock,design,bench,coverage,mutants -j 4``), which passed every check::
+
+    PASS  mutants      2 of 2 items passed, 425 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 13 (all): rtl/readout_sequencer.sv:174: u_readout_sequencer.header_q[18] inverted
+            note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+With the extra bench the top reaches 96.7% of all mutants and 100% of the control mutants. The top bench alone
+gives 90.0% and 100%, which is what binds at a release, and mutants 9 and 29 are caught there only by the fault
+test. Mutant 24 is caught by the top bench, and survivor 13 is the one of "Header bit 18". The engine's check
+was not rerun.
 
 Bench changes since this record
 -------------------------------
@@ -139,4 +267,10 @@ Run               Before                        After
 All seven runs    7.5 s                         10.0 s
 ================  ============================  ============================
 
-The mutants check has not been run on this bench, so the counts above are those of the bench before it.
+The top bench also checks every access at the SRAM pins of all eight banks, as described under "Bank 6
+writes during BIST". The seven runs took 9.3 s without that check and 10.8 s with it, run one after the other
+in Verilator on one machine, and sign-off's bench check counted 8.3 s of simulation. All seven runs passed in
+``make bench``, in sign-off's bench check, and in its gate-level check on the synthesized and the final
+netlists from three random starts and from all ones (``--only lock,design,bench,gatesim``). The fault test
+passed in the bench runner and in the mutants check. The mutants check was run on this bench, and its counts
+are the last two rows of the table above.

@@ -315,6 +315,318 @@ module abingdon_corr_tb;
     endcase
   endtask
 
+  // bank accesses at the SRAM pins
+  // every access that the SRAM model reports must be a read-modify-write of a dump period of an integration, a
+  // readout read of a slot decided with data, or the march, which all eight banks latch alike. An entry drops
+  // the dump words taken after X + 3, as it zero-fills the slots decided from X + 4, and the march's last
+  // accesses get the same four edges after Y.
+  localparam int STOP_EDGES = 3;
+  localparam int MARCH_STOP_EDGES = 4;
+  localparam int READ_LATENCY = 4;
+  localparam int SLOT_WORDS = 30;
+  localparam int NO_EXIT = 32'h7fff_ffff;
+
+  typedef struct {
+    int number;
+    int start;
+    int first_period;
+    int last_period;
+  } integration_span_t;
+
+  typedef struct {
+    int bank;
+    int half;
+    int word;
+    int decided;
+  } readout_slot_t;
+
+  integration_span_t spans [$];
+  readout_slot_t read_slots [$];
+  int entries [$];
+  int test_exit;
+  bit march_seen;
+  int access_entries;
+  int access_exits;
+  bit access_ready;
+  bit access_reset_edge;
+  bit access_was_cleared;
+  longint accesses_checked;
+  longint bank_accesses [BANKS];
+  longint march_edges;
+  int function_read_after;
+  int function_write_after;
+  int readout_read_after;
+  int march_first_min;
+  int march_first_max;
+  int march_last_after;
+  bit first_pending [BANKS];
+  int first_min;
+  int first_max;
+
+  function automatic string access_name(input sram_access_pkg::access_t item);
+    if (item.port) return "port-1 read";
+    return item.write ? "port-0 write" : "port-0 read";
+  endfunction
+
+  function automatic string access_context(input int t);
+    if (entries.size() > 0) begin
+      int entry;
+      entry = entries[entries.size() - 1];
+      if (test_exit == NO_EXIT || t <= test_exit)
+        return $sformatf("memory test entered at X = %0d, X + %0d", entry, t - entry);
+      return $sformatf("memory test entered at X = %0d and left at Y = %0d, Y + %0d", entry, test_exit,
+                       t - test_exit);
+    end
+    if (spans.size() == 0) return $sformatf("period %0d after the reset, before integration 0", t / PERIOD);
+    return "no memory test since the reset";
+  endfunction
+
+  // integration whose dump word is taken at edge dump_edge, or -1 with the reason
+  function automatic int dump_owner(input int bank, input int dump_edge, output int word, output int start,
+                                    output string reason);
+    int offset;
+    int period;
+    int index;
+    offset = dump_edge - 32 * bank - 4;
+    word = positive_mod(offset, PERIOD);
+    if (word >= WORDS) begin
+      reason = $sformatf("edge %0d is outside the bank's dump slots", dump_edge);
+      return -1;
+    end
+    period = (offset - word) / PERIOD;
+    start = 0;
+    index = -1;
+    for (int i = spans.size() - 1; i >= 0 && index < 0; i--) begin
+      if (period >= spans[i].first_period && period <= spans[i].last_period) index = i;
+    end
+    if (index < 0) begin
+      reason = $sformatf("dump period %0d of the bank belongs to no integration", period);
+      return -1;
+    end
+
+    // stopped by an entry after the integration's start
+    for (int i = entries.size() - 1; i >= 0; i--) begin
+      if (entries[i] < dump_edge - STOP_EDGES) begin
+        if (entries[i] >= spans[index].start) begin
+          reason = $sformatf("word %0d of integration %0d is taken at edge %0d, after the stop at X + %0d", word,
+                             spans[index].number, dump_edge, STOP_EDGES);
+          return -1;
+        end
+        break;
+      end
+    end
+    start = spans[index].start;
+    return spans[index].number;
+  endfunction
+
+  function automatic void access_fault(input sram_access_pkg::access_t item, input int t, input string reason);
+    fail($sformatf("bank %0d %s of address %03h latched at T %0d (%s): %s", item.bank, access_name(item),
+                   item.address, t, access_context(t), reason));
+  endfunction
+
+  function automatic void note_after_entry(input int t, inout int latest);
+    if (entries.size() > 0 && test_exit == NO_EXIT && t > entries[entries.size() - 1])
+      latest = (t - entries[entries.size() - 1] > latest) ? t - entries[entries.size() - 1] : latest;
+  endfunction
+
+  function automatic void judge_function_access(input sram_access_pkg::access_t item, input int t,
+                                                input bit in_test);
+    int bank;
+    int number;
+    int word;
+    int start;
+    string reason;
+    logic [8:0] expected_address;
+    bank = int'(item.bank);
+    if (!item.known) begin
+      access_fault(item, t, "control pins unknown");
+      return;
+    end
+    if (in_test && march_seen) begin
+      access_fault(item, t, "the banks already serve the march, so the function must have drained");
+      return;
+    end
+    if (!item.port && !item.write) begin
+      access_fault(item, t, "port 0 reads only in the march");
+      return;
+    end
+
+    if (item.port) begin
+      foreach (read_slots[i]) begin
+        if (read_slots[i].bank == bank && t >= read_slots[i].decided + READ_LATENCY &&
+            t < read_slots[i].decided + READ_LATENCY + SLOT_WORDS) begin
+          expected_address = {1'(read_slots[i].half),
+                              8'(read_slots[i].word + t - read_slots[i].decided - READ_LATENCY)};
+          if (item.address !== expected_address)
+            access_fault(item, t, $sformatf("the readout slot decided at T %0d reads address %03h here",
+                                            read_slots[i].decided, expected_address));
+          note_after_entry(t, readout_read_after);
+          return;
+        end
+      end
+    end
+
+    number = dump_owner(bank, item.port ? t - 1 : t - 3, word, start, reason);
+    if (number < 0) begin
+      access_fault(item, t, reason);
+      return;
+    end
+    expected_address = {1'(number % 2), 8'(word)};
+    if (item.address !== expected_address) begin
+      access_fault(item, t, $sformatf("word %0d of integration %0d is at address %03h", word, number,
+                                      expected_address));
+      return;
+    end
+    if (item.port) note_after_entry(t, function_read_after);
+    else note_after_entry(t, function_write_after);
+
+    // first access of the bank in the first integration after a reset or a hand-back, from its start
+    if (first_pending[bank] && (entries.size() == 0 || start > entries[entries.size() - 1])) begin
+      first_pending[bank] = 0;
+      first_min = (first_min < 0 || t - start - 32 * bank < first_min) ? t - start - 32 * bank : first_min;
+      first_max = t - start - 32 * bank > first_max ? t - start - 32 * bank : first_max;
+    end
+  endfunction
+
+  // at the falling edge, every access latched at the last rising edge is in
+  always @(negedge clk) begin
+    sram_access_pkg::access_t latched [2][BANKS];
+    bit present [2][BANKS];
+    bit alike;
+    bit any;
+    bit in_test;
+    int t;
+
+    foreach (present[p, b]) present[p][b] = 0;
+    foreach (sram_access_pkg::accesses[i]) begin
+      sram_access_pkg::access_t item;
+      item = sram_access_pkg::accesses[i];
+      if (access_ready && present[item.port][item.bank])
+        fail($sformatf("bank %0d: two %s accesses latched at one edge", item.bank,
+                       item.port ? "port-1" : "port-0"));
+      present[item.port][item.bank] = 1;
+      latched[item.port][item.bank] = item;
+    end
+    sram_access_pkg::accesses.delete();
+
+    if (access_ready) begin
+      t = model.T;
+      in_test = entries.size() > 0 && t > entries[entries.size() - 1] &&
+                (test_exit == NO_EXIT || t <= test_exit + MARCH_STOP_EDGES);
+      alike = 1;
+      any = 0;
+      for (int p = 0; p < 2; p++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          any |= present[p][b];
+          if (present[p][b] != present[p][0] || (present[p][b] &&
+              {latched[p][b].write, latched[p][b].known, latched[p][b].address, latched[p][b].data} !==
+              {latched[p][0].write, latched[p][0].known, latched[p][0].address, latched[p][0].data}))
+            alike = 0;
+        end
+      end
+
+      // the march drives all eight banks alike, from the drain's end until the stop after Y or bist_done
+      if (any && alike && in_test && bist_state != BIST_DONE && latched[0][0].known === 1'b1) begin
+        if (!march_seen) begin
+          int after;
+          after = t - entries[entries.size() - 1];
+          march_first_min = (march_first_min < 0 || after < march_first_min) ? after : march_first_min;
+          march_first_max = after > march_first_max ? after : march_first_max;
+        end
+        march_seen = 1;
+        march_edges++;
+        if (test_exit != NO_EXIT && t - test_exit > march_last_after) march_last_after = t - test_exit;
+      end else begin
+        for (int p = 0; p < 2; p++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            if (present[p][b]) judge_function_access(latched[p][b], t, in_test);
+          end
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          accesses_checked += present[p][b];
+          bank_accesses[b] += present[p][b];
+        end
+      end
+      while (read_slots.size() > 0 && read_slots[0].decided + READ_LATENCY + SLOT_WORDS < t)
+        void'(read_slots.pop_front());
+    end
+
+    // the edge at which the bank units enter reset latches what they issued before it
+    if (access_reset_edge) begin
+      access_reset_edge = 0;
+      access_ready = 1;
+      spans.delete();
+      read_slots.delete();
+      entries.delete();
+      test_exit = NO_EXIT;
+      march_seen = 0;
+      foreach (first_pending[b]) first_pending[b] = 1;
+    end
+  end
+
+  // what the accesses are judged against, as the model gives it after each edge
+  function automatic void track_accesses(input int expected_before);
+    if (!model.known) return;
+    if (model.cleared) begin
+      if (!access_was_cleared) access_reset_edge = 1;
+      access_was_cleared = 1;
+      return;
+    end
+    access_was_cleared = 0;
+
+    while (model.current >= 0 && (spans.size() == 0 || spans[spans.size() - 1].number < model.current)) begin
+      integration_span_t span;
+      span.number = spans.size() == 0 ? 0 : spans[spans.size() - 1].number + 1;
+      span.start = model.integration_start[span.number];
+      span.first_period = span.start / PERIOD;
+      span.last_period = span.first_period + model.integration_length[span.number] - 1;
+      spans.push_back(span);
+    end
+
+    if (model.bist_entries != access_entries) begin
+      access_entries = model.bist_entries;
+      entries.push_back(model.bist_entry_T);
+      test_exit = NO_EXIT;
+      march_seen = 0;
+    end
+    if (model.bist_exits != access_exits) begin
+      access_exits = model.bist_exits;
+      test_exit = model.bist_exit_T;
+      foreach (first_pending[b]) first_pending[b] = 1;
+    end
+
+    for (int i = expected_before; i < model.expected.size(); i++) begin
+      if (model.expected[i].kind == WORD_BANK && !model.expected[i].zero &&
+          model.expected[i].index % SLOT_WORDS == 0)
+        read_slots.push_back('{bank: model.expected[i].bank, half: model.expected[i].frame % 2,
+                               word: model.expected[i].index, decided: model.T});
+    end
+  endfunction
+
+  function automatic string edge_text(input string name, input int offset);
+    return offset < 0 ? "none" : $sformatf("%s + %0d", name, offset);
+  endfunction
+
+  // a bank that reported nothing would leave the check empty
+  function automatic void report_accesses();
+    $display("sram accesses: %0d checked, %0d march edges, %0d memory test entries", accesses_checked, march_edges,
+             access_entries);
+    if (access_entries > 0) begin
+      $display("after an entry: read-modify-write reads to %s, writes to %s, readout reads to %s",
+               edge_text("X", function_read_after), edge_text("X", function_write_after),
+               edge_text("X", readout_read_after));
+      $display("march: first access at %s to %s, last at %s", edge_text("X", march_first_min),
+               edge_text("X", march_first_max), edge_text("Y", march_last_after));
+    end
+    $display("first access of a bank after a reset or a hand-back: %s to %s", edge_text("B + 32b", first_min),
+             edge_text("B + 32b", first_max));
+    foreach (bank_accesses[b]) begin
+      if (bank_accesses[b] == 0) fail($sformatf("the SRAM model reported no access of bank %0d", b));
+    end
+  endfunction
+
   // reset lengths as sampled, every reset at least the minimum
   int low_run;
   int reset_lengths [$];
@@ -423,6 +735,7 @@ module abingdon_corr_tb;
   // checks at every rising edge, on the values sampled there
   always @(posedge clk) begin
     bit handshake;
+    int expected_before;
     forward_word_t forward;
 
     handshake = (rd_valid === 1'b1) && (rd_ready === 1'b1);
@@ -435,7 +748,9 @@ module abingdon_corr_tb;
       if (bist_state != BIST_UNKNOWN) check_bist();
     end
 
+    expected_before = model.expected.size();
     model.step(rst_n, smp_in_valid, smp_in_flag, smp_in_data, bist_en, handshake);
+    track_accesses(expected_before);
 
     if (drive_known && model.time_known && model.T != drive_T)
       fail($sformatf("stimulus at T %0d, model at T %0d", drive_T, model.T));
@@ -1040,6 +1355,7 @@ module abingdon_corr_tb;
     lengths = "";
     foreach (reset_lengths[i]) lengths = {lengths, $sformatf(" %0d", reset_lengths[i])};
     $display("resets (edges low):%s", lengths);
+    report_accesses();
     $display("test %s seed %0d: %0d edges, %0d words taken, %0d frames verified, %0d errors", test_name, seed,
              edge_abs, handshakes, verified_frames, errors);
     $display("FIGURE cycles %0d", edge_abs);
@@ -1088,6 +1404,26 @@ module abingdon_corr_tb;
     previous_last = 1'b0;
     last_handshake = 0;
     low_run = 0;
+    test_exit = NO_EXIT;
+    march_seen = 0;
+    access_entries = 0;
+    access_exits = 0;
+    access_ready = 0;
+    access_reset_edge = 0;
+    access_was_cleared = 0;
+    accesses_checked = 0;
+    foreach (bank_accesses[b]) bank_accesses[b] = 0;
+    foreach (first_pending[b]) first_pending[b] = 0;
+    first_min = -1;
+    first_max = -1;
+    march_edges = 0;
+    function_read_after = -1;
+    function_write_after = -1;
+    readout_read_after = -1;
+    march_first_min = -1;
+    march_first_max = -1;
+    march_last_after = -1;
+    sram_access_pkg::enabled = 1'b1;
     foreach (sample_seen[i]) sample_seen[i] = 0;
     foreach (cover_step[i]) cover_step[i] = 0;
 

@@ -3,6 +3,34 @@ package sram_fault_pkg;
   bit active = 1'b1;
 endpackage
 
+// the top-level testbench sets enabled and takes every access that a bank latches, with the bank's number
+package sram_access_pkg;
+  typedef struct packed {
+    logic [2:0]  bank;
+    logic        port;
+    logic        write;
+    logic        known;
+    logic [8:0]  address;
+    logic [31:0] data;
+  } access_t;
+
+  bit enabled = 1'b0;
+  access_t accesses [$];
+
+  function automatic void note(input integer bank, input bit port, input logic csb, input logic web,
+                               input logic [8:0] address, input logic [31:0] data);
+    access_t item;
+    if (!enabled || bank < 0 || bank > 7 || csb === 1'b1) return;
+    item.bank = bank[2:0];
+    item.port = port;
+    item.write = (web === 1'b0);
+    item.known = (csb === 1'b0) && (web === 1'b0 || web === 1'b1);
+    item.address = address;
+    item.data = data;
+    accesses.push_back(item);
+  endfunction
+endpackage
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
 `ifdef USE_POWER_PINS
   inout vccd1,
@@ -55,16 +83,21 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   reg port1_stuck;
   integer position;
   integer bank;
+  integer bank_number;
 
   initial begin
     path = $sformatf("%m");
     if (!$value$plusargs("fault=%s", kind)) kind = "none";
     if (!$value$plusargs("fault_banks=%h", banks)) banks = 8'h08;
     faulty = 1'b0;
+    bank_number = -1;
     for (position = 0; position + 7 <= path.len(); position = position + 1) begin
       if (path.substr(position, position + 5) == "u_bank") begin
         bank = path.getc(position + 6) - "0";
-        if (bank >= 0 && bank < 8 && banks[bank]) faulty = 1'b1;
+        if (bank >= 0 && bank < 8) begin
+          bank_number = bank;
+          if (banks[bank]) faulty = 1'b1;
+        end
       end
     end
     stuck = faulty && (kind == "stuck0" || kind == "stuck1" || kind == "intermittent");
@@ -79,6 +112,9 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       if (stuck && sram_fault_pkg::active && address == VICTIM) cell_word[BIT] = (kind != "stuck0");
     end
   endfunction
+
+  always @(posedge clk0) sram_access_pkg::note(bank_number, 1'b0, csb0, web0, addr0, din0);
+  always @(posedge clk1) sram_access_pkg::note(bank_number, 1'b1, csb1, 1'b1, addr1, 32'd0);
 
   always @(posedge clk0) begin
     read0 <= (csb0 === 1'b0) && (web0 === 1'b1);
