@@ -7,7 +7,8 @@ the design's own hazards. Each finding below is a case that failed, with the fix
 carries, or the reason for none, and the test or run that covers it. DR-1 to DR-10 come from the first
 review, DR-11 to DR-14 from a second one, and DR-15 to DR-21 from a review of the changes that the
 specification made to the plan (one pattern with per-engine wiring, 3 lags, the floorplan at 3 lags, the
-readout rules, BIST entry and exit, and the reset rules). Every finding was upheld. Figures are those of the design at 3
+readout rules, BIST entry and exit, and the reset rules). DR-22 to DR-27 come from a review of the signed-off
+design and its records. Every finding was upheld. Figures are those of the design at 3
 lags, except where a case names 7 lags.
 
 A finding is high when the design as specified could not meet the requirements in normal operation, medium
@@ -46,8 +47,8 @@ case untested.
        178.02 um that keep it at 1.6:1. Each accumulator has a 5-bit adder and an incrementer. A proposal
        to plan for 5 lags was not taken, because the cell count decides.
      - The run record First synthesis and the choice of LAGS, which gives the cells and area of each level at
-       3, 5 and 7 lags and the choice of 3, and the placed utilization measured by
-       ``scripts/check_floorplan.py``, 57.9% of the engine's core with taps against 56% to 60%.
+       3, 5 and 7 lags and the choice of 3, and the utilization measured by ``scripts/check_floorplan.py``
+       on the routed engine, 58.9% of the core in cells and taps against 56% to 60%.
    * - DR-3
      - medium
      - Collection registers along the channels gave nearer banks fewer stages, so the last word of bank 1 and
@@ -195,3 +196,50 @@ case untested.
        element has already written, which a comparator built from the text would fail.
      - The specification states that those reads expect the written value.
      - The bist run on all eight fault-free banks and the BIST fault test.
+   * - DR-22
+     - low
+     - Mutant 24 keeps bank 6's period write flag set through the memory test, so the bank issues
+       read-modify-writes in periods that belong to no integration (4,937 port-0 writes against 2,646 in
+       the bist_cycles run). No check held the design to the specification's rule that such periods are
+       neither read nor written, and the mutant survived.
+     - The testbench checks the rule at the SRAM model's pins, for every bank and every run.
+     - The testbench's SRAM access check, which fails the bist_cycles run with the mutant, and the top's
+       mutants check, 90.0% by the design's own bench (the record of surviving mutants).
+   * - DR-23
+     - low
+     - Mutant 13 (header bit 18 inverted in its flop) was argued equivalent to the design but not proved, so
+       the survivor could hide a real difference.
+     - The readout sequencer with the mutation is proved equal to the unchanged one at its ports, from one
+       reset edge with every other input free.
+     - ``make prove-header18`` and its damaged-input variant, in CI (the record of surviving mutants).
+   * - DR-24
+     - medium
+     - The requirements count cells as placed, but the size was compared as synthesized (126,995, 13% over
+       112,000), while the placed count is 148,954 (33% over), and nothing showed which classes of cell
+       make the difference or why the engine is 2.6 times its planned size.
+     - The specification gives both counts, the placed cells of each level by class, the engine by unit
+       with 10.8 cells per accumulator bit, and the design's own estimate of 1,360 + 8,650 x ``LAGS``
+       cells an engine. The size stays open against the requirements.
+     - ``make cell-classes``, held to sign-off's count, and ``make synth-engine-units`` (the size record).
+   * - DR-25
+     - low
+     - Three figures stood for the engine's 58% utilization (58.9% at sign-off, 57.7% to 57.9% in the
+       floorplan check, 57.3% from the sign-off cell area), each of another measure.
+     - The target is held to cells and taps over the core on the routed engine, fill left out, as sign-off
+       measures it, and the floorplan check measures the same.
+     - ``make check-floorplan`` on the routed engine (58.9%) and its core-rows spoil.
+   * - DR-26
+     - medium
+     - The flat timing record's worst paths into the engines in ``func`` and ``bist`` were scan-data paths,
+       which have no function there, so the paths that the engine's 6.0 ns port budgets must cover were
+       not reported.
+     - The record gives the worst functional path across the boundary in each direction, mode and corner,
+       split at the engine pin, and a missing row fails it.
+     - ``make check-flat-timing`` and the budget table of the integration notes.
+   * - DR-27
+     - low
+     - The run records of the netlist checks named build files by absolute paths of one machine, so they
+       could not be followed from another checkout.
+     - Every generator writes paths relative to the repository root.
+     - The records of ``make signoff``'s own checks in ``runs/``.
+
