@@ -28,3 +28,5 @@ top_partial_signoff,abingdon_corr,3,sign-off FAIL (power ir parasitics clocks el
 top_port_regions,abingdon_corr,3,finish,+0.620 (flow),0,+0.116,0,0,,3074.18 x 1923.04,Top routing and sign-off
 top_final,abingdon_corr,3,sign-off PASS,+0.752,0,+0.096,0,0,334379,3074.18 x 1923.04,Top routing and sign-off
 top_leaf_balance,abingdon_corr,3,sign-off PASS (clock spread 261 ps flat),+0.750,0,+0.091,0,0,334486,3074.18 x 1923.04,Top routing and sign-off
+release_1_0,corr_engine,3,sign-off PASS and release bars (clean rebuild),+0.778,0,+0.056,0,0,258508,703.34 x 641.92,Release build and release bars
+release_1_0,abingdon_corr,3,sign-off PASS and release bars (clean rebuild),+0.750,0,+0.091,0,0,334486,3074.18 x 1923.04,Release build and release bars
