@@ -1,0 +1,122 @@
+Abingdon-CORR release 1.0
+=========================
+
+Release 1.0 is the hand-off of Abingdon-CORR to chip integration: the top level ``abingdon_corr`` with four
+placed copies of the hardened engine ``corr_engine`` and eight SRAM banks, signed off at both levels. It is
+the tag ``v1.0``. Its design and scripts are those of commit ``3c36d46``, from which one ``make signoff``
+run on 2026-12-23 rebuilt both levels with an empty build folder, gave ``SIGNOFF PASS`` at both levels and passed
+every check of the project's own. The commits after it, up to the tag, add only the records of that run and
+documents.
+
+Contents
+--------
+
+``make views`` (which ``make signoff`` runs) writes the hand-off views of each level into
+``build/<level>/views``. The integration notes describe each view, the engine's abstract and budgets, the
+clock, supplies, scan chains and BIST.
+
+===================================  ====================================================================
+Item                                 Where
+===================================  ====================================================================
+Top GDS with the engines and banks   ``build/abingdon_corr/views/abingdon_corr.gds``
+Abstracts                            ``build/<level>/views/<level>.lef``
+Timing views                         ``build/<level>/views/<level>_<corner>.lib`` at ss_100C_1v60,
+                                     tt_025C_1v80 and ff_n40C_1v95
+Netlists and parasitics              ``build/<level>/views/<level>.v``, ``<level>_<slow|typical|fast>.spef``
+Constraints of each mode             ``build/<level>/views/<level>_<mode>.sdc``
+Scan chain order                     ``build/<level>/scan_chains.tsv``
+Engine abstract and budgets          integration notes, Engine abstract
+Receiver-to-port map                 ``doc/receiver_map.rst``
+Chain and BIST note                  integration notes, Scan and BIST
+Interface                            ``doc/interface.rst``
+===================================  ====================================================================
+
+Targets and results
+-------------------
+
+The figures come from the ``make signoff`` run named above, recorded in ``runs/signoff.csv`` and the other
+records in ``runs/``. Figures through the SRAMs rest on the macro's typical-only timing view and are
+estimates.
+
+=====================================  ======================================  =====================================
+Target                                 Required                                Measured
+=====================================  ======================================  =====================================
+Clock at ss_100C_1v60                  10 ns, setup and hold met               engine +0.778 / +0.056 ns, top +0.750
+                                                                               / +0.091 ns (sign-off, worst of all
+                                                                               modes and corners)
+Flat timing, both levels               met in every mode, slow and fast        setup +0.749 ns, hold +0.097 ns;
+                                                                               functional boundary paths +5.978
+                                                                               / +0.252 ns into, +6.528 / +0.304
+                                                                               ns out of the engines (flat timing
+                                                                               record)
+Lag products a cycle                   120 x lags, no stall                    360 at 3 lags, 120 a lag (workload
+                                                                               run)
+Lags                                   3 to 7                                  3 (first synthesis record)
+Forward latency                        constant, at most 3 cycles              3 cycles for every word (latency
+                                                                               check)
+Dump to SRAM write                     fixed, at most 5 cycles                 4 edges for every word (latency
+                                                                               check)
+Die                                    about 1.6:1, under 7 mm2; goals of      3,074.18 x 1,923.04 um, 1.60:1,
+                                       455,000 um2 (engine) and 6,990,000      5.91 mm2; engine 451,488 um2, top
+                                       um2 (top)                               5,911,770 um2 (sign-off goals)
+Engine utilization                     58%                                     58.9% of the core in cells and
+                                                                               taps on the routed engine (sign-off
+                                                                               and floorplan check)
+Channels between engines               at most 50 um                           40.02 um
+Routing layers                         engine met1-met4, top met1-met5         as required (sign-off routing)
+Static IR drop                         1.5% a level, 3% in all                 engine 0.029%, top 0.080%
+Scan                                   every flop on a chain, chains inside    28 chains, longest 1,632 flops, all
+                                       the engines, at most 2,000 flops        19,226 flops shifted (scan shift
+                                                                               check)
+BIST                                   march on both ports of all 8 banks,     all 8 pass, and each bank is
+                                       pass and done per bank                  reported failed alone, on the RTL
+                                                                               and on the routed netlists (BIST
+                                                                               netlist record); done at X + 10,304
+                                                                               edges
+Clock spread, both levels              within 300 ps at ss                     261 ps (clock skew record)
+Size                                   about 112,000 cells as placed           148,954 placed (4 x 30,176 +
+                                                                               28,250), 33% over; 126,995
+                                                                               synthesized, 13% over (cell classes
+                                                                               record)
+Coverage and mutants                   90% lines and branches; 85% and 70%     top 99.4% / 99.0%, mutants 90.0%
+                                       of mutants                              and 100%; engine 100% / 100%,
+                                                                               mutants 100% and 95% (by each
+                                                                               level's own bench)
+=====================================  ======================================  =====================================
+
+Release bars
+------------
+
+``signoff run signoff/<level>.toml --release`` on the build of that run gave ``SIGNOFF PASS`` at both levels
+(``corr_engine``: 29 checks passed, ``abingdon_corr``: 31, the lock, the record of figures and the die area
+goals included). At a release the mutants check counts each level's own bench alone, which gives 90.0% of the
+top's mutants and 100% of its control mutants, and 100% and 95% for the engine. The record of that run is
+``runs/release.rst``. The DRC deck did not check metal density, as its note in the excerpts says.
+
+Rebuilding
+----------
+
+From a clean checkout of the tag, with ``$PDK_ROOT`` holding sky130A and the tools of ``tools/README.rst``
+installed, and ``build`` empty or a link to an empty folder::
+
+    make signoff THREADS=8 SIGNOFF_ARGS="-j 8"
+
+rebuilds both levels from the RTL to GDS and views and runs the sign-off and the project's own checks. The
+layout repeats exactly at a fixed thread count. The release was built with ``THREADS=8``; another count gives
+a different but equally valid layout. ``make ci`` is the shorter test that runs on every change.
+
+Open items
+----------
+
+Each item below is also in the README. None of them is a sign-off miss, and ``signoff/pending`` is empty.
+
+* the design is 33% above the requirements' estimate of about 112,000 cells as placed (148,954) and 13% above
+  it as synthesized, even at the smallest accepted lag count (3), because the engine's accumulators and lag
+  products came out larger than the plan's estimate (the specification's Size section);
+* the SRAM has only a typical timing view, so every figure through the banks is an estimate;
+* scan is checked in shift only; no capture or ATPG run exists;
+* one of the top's 30 drawn mutants survives the mutants check (header bit 18 inverted in its flop); the
+  equivalence checker proves it equal to the design from one reset edge (``make prove-header18``,
+  ``runs/mutants.rst``), but the mutants check still counts it;
+* the engine's abstract and layout reach 0.24 um beyond its outline at the north and south edges (half a
+  met1 rail), which a second placement must keep clear (integration notes, Engine abstract).
