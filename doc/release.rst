@@ -84,6 +84,24 @@ Coverage and mutants                   90% lines and branches; 85% and 70%     t
                                                                                level's own bench)
 =====================================  ======================================  =====================================
 
+BIST in simulation
+------------------
+
+BIST passes on all eight banks in these runs:
+
+* on the RTL, the testbench's ``bist`` run (two complete marches, both with ``bist_pass`` ff) and every
+  run of the BIST fault bench on the banks that it leaves good, in sign-off's bench check;
+* on the routed netlists, the fault bench with no fault and the testbench's ``bist`` run in ``make
+  check-bist-netlist`` (``runs/bist_netlist.txt``, in the release build and in CI).
+
+Each bank is reported failed, with ``bist_done`` high and its ``bist_pass`` bit low, in these runs:
+
+* on the RTL, the fault bench's ``stuck1``, ``stuck0``, ``coupling`` and ``intermittent`` runs (bank 3) and
+  its ``port0`` and ``port1`` runs with the masks a5 and 5a, which put every bank once among the faulty
+  banks and once among the good ones for each port (sign-off's bench check, extra bench);
+* on the routed netlists, one ``stuck0`` run for each bank alone and the same ``port0`` and ``port1`` runs, in
+  ``make check-bist-netlist``.
+
 Release bars
 ------------
 
