@@ -96,7 +96,7 @@ BIST passes on all eight banks in these runs:
 
 Each bank is reported failed, with ``bist_done`` high and its ``bist_pass`` bit low, in these runs:
 
-* on the RTL, the fault bench's ``stuck1``, ``stuck0``, ``coupling`` and ``intermittent`` runs (bank 3) and
+* on the RTL, the fault bench's ``stuck1``, ``coupling`` and ``intermittent`` runs (bank 3) and
   its ``port0`` and ``port1`` runs with the masks a5 and 5a, which put every bank once among the faulty
   banks and once among the good ones for each port (sign-off's bench check, extra bench);
 * on the routed netlists, one ``stuck0`` run for each bank alone and the same ``port0`` and ``port1`` runs, in
