@@ -2,11 +2,11 @@ Abingdon-CORR release 1.0
 =========================
 
 Release 1.0 is the hand-off of Abingdon-CORR to chip integration: the top level ``abingdon_corr`` with four
-placed copies of the hardened engine ``corr_engine`` and eight SRAM banks, signed off at both levels. It is
-the tag ``v1.0``. Its design and scripts are those of commit ``3c36d46``, from which one ``make signoff``
-run on 2026-12-23 rebuilt both levels with an empty build folder, gave ``SIGNOFF PASS`` at both levels and passed
-every check of the project's own. The commits after it, up to the tag, add only the records of that run and
-documents.
+placed copies of the hardened engine ``corr_engine`` and eight SRAM banks, signed off at both levels. Release
+1.0 is commit ``3c36d46``, tagged ``v1.0``. One ``make signoff`` run of that commit on 2026-12-23 rebuilt both
+levels with an empty build folder, gave ``SIGNOFF PASS`` at both levels and passed every check of the
+project's own. The commits after it add only the records of that run and documents, these notes among them,
+and change nothing that the build reads.
 
 Contents
 --------
@@ -114,8 +114,9 @@ top's mutants and 100% of its control mutants, and 100% and 95% for the engine. 
 Rebuilding
 ----------
 
-From a clean checkout of the tag, with ``$PDK_ROOT`` holding sky130A and the tools of ``tools/README.rst``
-installed, and ``build`` empty or a link to an empty folder::
+From a clean checkout of the tag, or of a later commit that changes only records and documents, with
+``$PDK_ROOT`` holding sky130A and the tools of ``tools/README.rst`` installed, and ``build`` empty or a link to
+an empty folder::
 
     make signoff THREADS=8 SIGNOFF_ARGS="-j 8"
 
