@@ -122,7 +122,7 @@ an empty folder::
 
 rebuilds both levels from the RTL to GDS and views and runs the sign-off and the project's own checks. The
 layout repeats exactly at a fixed thread count. The release was built with ``THREADS=8``; another count gives
-a different but equally valid layout. ``make ci`` is the shorter test that runs on every change.
+a different layout, which has not been signed off. ``make ci`` is the shorter test that runs on every change.
 
 Open items
 ----------
