@@ -7,27 +7,32 @@ module engine_lag_product
   output logic signed [PRODUCT_WIDTH-1:0]  imag_half
 );
 
-  localparam int SUM_WIDTH = PRODUCT_WIDTH + 1;
+  localparam int OFFSET_WIDTH = PRODUCT_WIDTH - 1;
 
-  logic signed [SUM_WIDTH-1:0] first_i;
-  logic signed [SUM_WIDTH-1:0] first_q;
-  logic signed [SUM_WIDTH-1:0] second_i;
-  logic signed [SUM_WIDTH-1:0] second_q;
-  logic signed [SUM_WIDTH-1:0] real_sum;
-  logic signed [SUM_WIDTH-1:0] imag_sum;
+  // A term of two samples is odd (+-1, +-3 or +-9), so it is carried as (term - 1) / 2. That value is the sign
+  // repeated, with the large and middle magnitude flags in bits 2 and 0, all inverted for a negative term.
+  function automatic logic signed [OFFSET_WIDTH-1:0] term_offset(input logic negative, input logic first_magnitude,
+                                                                 input logic second_magnitude);
+    logic nine;
+    logic three;
+    nine = first_magnitude & second_magnitude;
+    three = first_magnitude ^ second_magnitude;
+    return {negative, nine ^ negative, negative, three ^ negative};
+  endfunction
 
-  // sign bit and magnitude bit to -3, -1, +1, +3
-  assign first_i = {{(SUM_WIDTH - 2){first[1]}}, first[1] ^ first[0], 1'b1};
-  assign first_q = {{(SUM_WIDTH - 2){first[3]}}, first[3] ^ first[2], 1'b1};
-  assign second_i = {{(SUM_WIDTH - 2){second[1]}}, second[1] ^ second[0], 1'b1};
-  assign second_q = {{(SUM_WIDTH - 2){second[3]}}, second[3] ^ second[2], 1'b1};
+  logic signed [OFFSET_WIDTH-1:0] real_first;
+  logic signed [OFFSET_WIDTH-1:0] real_second;
+  logic signed [OFFSET_WIDTH-1:0] imag_first;
+  logic signed [OFFSET_WIDTH-1:0] imag_second;
 
-  // first times conjugate of second
-  assign real_sum = first_i * second_i + first_q * second_q;
-  assign imag_sum = first_q * second_i - first_i * second_q;
+  // Ii Ij, Qi Qj, Qi Ij and -Ii Qj
+  assign real_first = term_offset(first[1] ^ second[1], first[0], second[0]);
+  assign real_second = term_offset(first[3] ^ second[3], first[2], second[2]);
+  assign imag_first = term_offset(first[3] ^ second[1], first[2], second[0]);
+  assign imag_second = term_offset(!(first[1] ^ second[3]), first[0], second[2]);
 
-  // both sums are even, so the shift drops nothing
-  assign real_half = PRODUCT_WIDTH'(real_sum >>> 1);
-  assign imag_half = PRODUCT_WIDTH'(imag_sum >>> 1);
+  // half of two odd terms is the sum of their offsets plus 1
+  assign real_half = PRODUCT_WIDTH'(real_first) + PRODUCT_WIDTH'(real_second) + PRODUCT_WIDTH'(1);
+  assign imag_half = PRODUCT_WIDTH'(imag_first) + PRODUCT_WIDTH'(imag_second) + PRODUCT_WIDTH'(1);
 
 endmodule
