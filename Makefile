@@ -285,6 +285,16 @@ bench:
 	done < build/sim/runs.txt; \
 	exit $$status
 
+# The lag product against the release 1.0 lag product, kept as the reference, over all 256 pairs of samples.
+.PHONY: check-lag-product
+LAG_PRODUCT_FILES = rtl/corr_pkg.sv rtl/engine_lag_product.sv tests/cases/lag_product_release.sv tests/lag_product_tb.sv
+
+check-lag-product:
+	@mkdir -p build/sim
+	@$(SIM_CMD) lag_product_tb $(LAG_PRODUCT_FILES) > build/sim/lag_product.log 2>&1 \
+	  || { tail -n 20 build/sim/lag_product.log; exit 1; }
+	@grep -x 'lag_product: 256 passed, 0 failed' build/sim/lag_product.log
+
 # sign-off
 # The quick sign-off runs the bench and its mutants on the RTL; each --only run has a folder of its own.
 QUICK_CHECKS = lock,design,bench,coverage,mutants
@@ -460,7 +470,7 @@ equiv-layout-engine-bad:
 	@echo "the damaged engine netlist fails equivalence"
 
 # Each step of CI runs on its own, so that one failure does not hide the rest; the last line counts them.
-CI_STEPS = check-tools lock check-map lint design-engine design-top check-sram-lef place-engine place-top \
+CI_STEPS = check-tools lock check-map lint check-lag-product design-engine design-top check-sram-lef place-engine place-top \
            route-engine route-top check-route check-route-spoil check-routed \
            equiv-engine equiv-top equiv-layout-engine equiv-layout-top \
            check-floorplan check-floorplan-spoils early check-scan check-x check-latency check-bist-netlist \
