@@ -285,9 +285,10 @@ bench:
 	done < build/sim/runs.txt; \
 	exit $$status
 
-# The lag product against the release 1.0 lag product, kept as the reference, over all 256 pairs of samples.
+# The lag product, with the offset bits of the delay line's tap 0, against the release 1.0 lag product, kept as
+# the reference, over all 256 pairs of samples.
 .PHONY: check-lag-product
-LAG_PRODUCT_FILES = rtl/corr_pkg.sv rtl/engine_lag_product.sv tests/cases/lag_product_release.sv tests/lag_product_tb.sv
+LAG_PRODUCT_FILES = rtl/corr_pkg.sv rtl/engine_delay_line.sv rtl/engine_lag_product.sv tests/cases/lag_product_release.sv tests/lag_product_tb.sv
 
 check-lag-product:
 	@mkdir -p build/sim

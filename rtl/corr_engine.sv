@@ -30,6 +30,7 @@ module corr_engine
   logic                                       reset;
   logic                                       advance;
   logic [PORTS-1:0][LAGS-1:0][SAMPLE_WIDTH-1:0] taps;
+  logic [PORTS-1:0][LAGS-1:0][1:0]            offset_low;
   logic [ROWS-1:0]                            stream_a_row_enable;
   logic [ELEMENT_WIDTH-1:0]                   stream_a_element;
   logic [ROWS-1:0][ACCUMULATOR_WIDTH-1:0]     stream_a_words;
@@ -57,7 +58,8 @@ module corr_engine
       .reset(reset),
       .advance(advance),
       .sample(smp_data_q[SAMPLE_WIDTH*port +: SAMPLE_WIDTH]),
-      .taps(taps[port])
+      .taps(taps[port]),
+      .offset_low(offset_low[port])
     );
   end
 
@@ -71,7 +73,9 @@ module corr_engine
       .element(stream_a_element),
       .scan_en(scan_en),
       .first_sample(taps[PAIR_FIRST[row]][LAG_HALF]),
+      .first_offset_low(offset_low[PAIR_FIRST[row]][LAG_HALF]),
       .second_taps(taps[PAIR_SECOND[row]]),
+      .second_offset_low(offset_low[PAIR_SECOND[row]]),
       .row_word(stream_a_words[row])
     );
   end
@@ -86,7 +90,9 @@ module corr_engine
       .element(stream_b_element),
       .scan_en(scan_en),
       .first_sample(taps[PAIR_FIRST[ROWS + row]][LAG_HALF]),
+      .first_offset_low(offset_low[PAIR_FIRST[ROWS + row]][LAG_HALF]),
       .second_taps(taps[PAIR_SECOND[ROWS + row]]),
+      .second_offset_low(offset_low[PAIR_SECOND[ROWS + row]]),
       .row_word(stream_b_words[row])
     );
   end

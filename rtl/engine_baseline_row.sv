@@ -8,7 +8,9 @@ module engine_baseline_row
   input  logic [ELEMENT_WIDTH-1:0]             element,
   input  logic                                 scan_en,
   input  logic [SAMPLE_WIDTH-1:0]              first_sample,
+  input  logic [1:0]                           first_offset_low,
   input  logic [LAGS-1:0][SAMPLE_WIDTH-1:0]    second_taps,
+  input  logic [LAGS-1:0][1:0]                 second_offset_low,
   output logic [ACCUMULATOR_WIDTH-1:0]         row_word
 );
 
@@ -34,7 +36,9 @@ module engine_baseline_row
   for (genvar tap = 0; tap < LAGS; tap++) begin : g_lag
     engine_lag_product u_product (
       .first(first_sample),
+      .first_offset_low(first_offset_low),
       .second(second_taps[tap]),
+      .second_offset_low(second_offset_low[tap]),
       .real_half(products[2 * tap]),
       .imag_half(products[2 * tap + 1])
     );

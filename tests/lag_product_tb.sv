@@ -10,9 +10,38 @@ module lag_product_tb;
   logic signed [PRODUCT_WIDTH-1:0]  release_real_half;
   logic signed [PRODUCT_WIDTH-1:0]  release_imag_half;
 
+  logic                             clk;
+  logic [LAGS-1:0][SAMPLE_WIDTH-1:0] first_taps;
+  logic [LAGS-1:0][SAMPLE_WIDTH-1:0] second_taps;
+  logic [LAGS-1:0][1:0]             first_offset_low;
+  logic [LAGS-1:0][1:0]             second_offset_low;
+
+  // tap 0 of a delay line is its sample input, so the lag product takes its offset bits as the engine does
+  assign clk = 1'b0;
+
+  engine_delay_line first_line (
+    .clk(clk),
+    .reset(1'b0),
+    .advance(1'b0),
+    .sample(first),
+    .taps(first_taps),
+    .offset_low(first_offset_low)
+  );
+
+  engine_delay_line second_line (
+    .clk(clk),
+    .reset(1'b0),
+    .advance(1'b0),
+    .sample(second),
+    .taps(second_taps),
+    .offset_low(second_offset_low)
+  );
+
   engine_lag_product dut (
-    .first(first),
-    .second(second),
+    .first(first_taps[0]),
+    .first_offset_low(first_offset_low[0]),
+    .second(second_taps[0]),
+    .second_offset_low(second_offset_low[0]),
     .real_half(real_half),
     .imag_half(imag_half)
   );
