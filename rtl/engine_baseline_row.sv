@@ -16,6 +16,7 @@ module engine_baseline_row
 
   logic                                   row_clk_enable;
   logic                                   row_clk;
+  logic                                   word_clk;
   logic [ROW_WORDS-1:0]                   restart;
   logic [ROW_WORDS-1:0]                   clear;
   logic signed [PRODUCT_WIDTH-1:0]        products [ROW_WORDS];
@@ -30,6 +31,14 @@ module engine_baseline_row
     .enable(row_clk_enable),
     .test_enable(scan_en),
     .gated_clk(row_clk)
+  );
+
+  // the row word loads only at a take, so its clock stops in between in place of a hold
+  clock_gate u_word_clock_gate (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
   );
 
   // tap k of the second port gives lag k - LAG_HALF
@@ -91,10 +100,8 @@ module engine_baseline_row
     end
   end
 
-  always_ff @(posedge row_clk) begin
-    if (take) begin
-      row_word <= selected;
-    end
+  always_ff @(posedge word_clk) begin
+    row_word <= selected;
   end
 
 endmodule
