@@ -60,42 +60,36 @@ check-sram-lef: sram-views
 	tclsh tests/sram_lef.tcl $(SRAM_KIT_LEF) $(SRAM_LEF)
 
 # synthesis
-# $(1) level, $(2) RTL, $(3) macro Liberty, $(4) macro LEF, $(5) black boxes
+# $(1) level, $(2) RTL, $(3) macro Liberty, $(4) macro LEF, $(5) black boxes, $(6) 1 to keep every module apart
 define synthesize
 	@mkdir -p build/$(1)/synth
 	@LEVEL=$(1) OUT_DIR=build/$(1)/synth THREADS=$(SYNTH_THREADS) RTL_FILES="$(2)" \
 	  SDC_FILE=constraints/$(1)_func.sdc SDC_MERGED=1 MACRO_LIBS="$(3)" MACRO_LEFS="$(4)" BLACKBOXES="$(5)" \
+	  SYNTH_KEEP_MODULES=$(6) \
 	  $(STAMP) build/$(1)/synth/inputs.sha256 --in $(2) $(3) $(4) constraints tools/synth.tcl \
 	    --out build/$(1)/synth/$(1).v build/$(1)/synth/report.txt \
-	    --env LEVEL RTL_FILES SDC_FILE SDC_MERGED MACRO_LIBS MACRO_LEFS BLACKBOXES PDK_ROOT -- \
+	    --env LEVEL RTL_FILES SDC_FILE SDC_MERGED MACRO_LIBS MACRO_LEFS BLACKBOXES SYNTH_KEEP_MODULES PDK_ROOT -- \
 	    sh -c '$(SYNTH_CMD) > build/$(1)/synth/synth.log 2>&1 || { tail -n 40 build/$(1)/synth/synth.log; exit 1; }'
 	@cat build/$(1)/synth/report.txt
 endef
 
+# The engine keeps every module apart: at 10 ns this gave fewer cells than a flat build, whose cross-module
+# restructuring for speed added about 9%, and each cell stays named by its unit.
 synth-engine:
-	$(call synthesize,$(ENGINE),$(ENGINE_RTL),,,)
+	$(call synthesize,$(ENGINE),$(ENGINE_RTL),,,,1)
 
 # The engine stays an instance in the top and its reference, timed by the view of the routed engine.
 synth-top: views-engine
 	$(call synthesize,$(TOP),$(TOP_RTL),$(SRAM_KIT_LIB) $(ENGINE_LIB),$(SRAM_KIT_LEF) $(ENGINE_LEF),$(ENGINE))
 
-# The engine by unit: a synthesis of its own that keeps every module apart, against the flat synthesis and the
-# placed engine's scan swap, which it reads as they stand.
+# The engine's cells by unit, from its synthesized netlist; the scan swap is read once the engine is placed.
 .PHONY: synth-engine-units
-UNITS_DIR = build/$(ENGINE)/units
 SLOW_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-synth-engine-units:
-	@mkdir -p $(UNITS_DIR)
-	@LEVEL=$(ENGINE) OUT_DIR=$(UNITS_DIR) THREADS=$(SYNTH_THREADS) RTL_FILES="$(ENGINE_RTL)" \
-	  SDC_FILE=constraints/$(ENGINE)_func.sdc SDC_MERGED=1 MACRO_LIBS= MACRO_LEFS= BLACKBOXES= SYNTH_KEEP_MODULES=1 \
-	  $(STAMP) $(UNITS_DIR)/inputs.sha256 --in $(ENGINE_RTL) constraints tools/synth.tcl \
-	    --out $(UNITS_DIR)/$(ENGINE).v $(UNITS_DIR)/report.txt \
-	    --env LEVEL RTL_FILES SDC_FILE SDC_MERGED SYNTH_KEEP_MODULES PDK_ROOT -- \
-	    sh -c '$(SYNTH_CMD) > $(UNITS_DIR)/synth.log 2>&1 || { tail -n 40 $(UNITS_DIR)/synth.log; exit 1; }'
-	$(PYTHON) scripts/engine_units.py --netlist $(UNITS_DIR)/$(ENGINE).v --lib $(SLOW_LIB) \
-	  --flat-report build/$(ENGINE)/synth/report.txt --scan-swap build/$(ENGINE)/reports/scan_swap.txt \
-	  --output $(UNITS_DIR)/units.txt
+synth-engine-units: synth-engine
+	$(PYTHON) scripts/engine_units.py --netlist build/$(ENGINE)/synth/$(ENGINE).v --lib $(SLOW_LIB) \
+	  --report build/$(ENGINE)/synth/report.txt --scan-swap build/$(ENGINE)/reports/scan_swap.txt \
+	  --output runs/engine_units.txt
 
 # layout
 # The stages read the merged constraints, in which scan_en and the BIST mode are free, so that repair sees the
@@ -408,15 +402,21 @@ signoff-checks: check-flat-timing check-clock-skew check-ir-share
 
 # The routed levels' cells by class, held to sign-off's placed count, area and utilization; the bad run adds a
 # cell that no rule knows to the engine, which must fail.
+# The design's size target is about 112,000 placed cells with 10% allowance; a miss stands in signoff/pending.
 .PHONY: cell-classes cell-classes-bad
+DESIGN_PLACED_MAX = 123200
+CELL_CLASSES = $(PYTHON) scripts/cell_classes.py --signoff $(SIGNOFF_DIR) --design-max $(DESIGN_PLACED_MAX)
+
 cell-classes:
-	$(PYTHON) scripts/cell_classes.py --signoff $(SIGNOFF_DIR) --output runs/cell_classes.txt
+	$(CELL_CLASSES) --output runs/cell_classes.txt
 
 cell-classes-bad:
 	@mkdir -p $(CHECKS2_DIR)
-	@! $(PYTHON) scripts/cell_classes.py --signoff $(SIGNOFF_DIR) --spoil > $(CHECKS2_DIR)/cell_classes_bad.txt 2>&1
+	@! $(CELL_CLASSES) --spoil > $(CHECKS2_DIR)/cell_classes_bad.txt 2>&1
 	@grep -q '^cell_classes: $(ENGINE): no rule classifies 1 cells: eco_patch1 ' $(CHECKS2_DIR)/cell_classes_bad.txt
-	@echo "a cell that no rule knows fails the classification"
+	@! $(PYTHON) scripts/cell_classes.py --signoff $(SIGNOFF_DIR) --design-max 1 > $(CHECKS2_DIR)/cell_classes_over.txt 2>&1
+	@grep -q '^cell_classes: design: .* over, and size:design_placed_cells is not in' $(CHECKS2_DIR)/cell_classes_over.txt
+	@echo "a cell that no rule knows and a design over its size each fail the classification"
 
 # The last netlist of a level is its routed one, unless a stage has run since, or else one written from the DEF
 # of its last stage. It is copied first, so that a layout run in the meantime cannot change it under the checker.

@@ -57,6 +57,10 @@ BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clki
                     r"dlymetal6s\d+s)_\d+")
 
 
+# the pending list's key of the design's size target
+PENDING_KEY = "size:design_placed_cells"
+
+
 class Miss(Exception):
     pass
 
@@ -236,6 +240,17 @@ def survey(level, build, masters, spoil):
                         for name, master in components.items())}
 
 
+def pending_row(path):
+    """the reason of the design size row in the pending list, or None"""
+    for line in read_text(path).splitlines():
+        fields = line.split(None, 1)
+        if fields and fields[0] == PENDING_KEY:
+            if len(fields) < 2:
+                raise Miss(f"{shown(path)}: {PENDING_KEY} gives no reason")
+            return fields[1].strip()
+    return None
+
+
 def compare_signoff(level, result, path):
     """sign-off's placed count, cell area and utilization against the classes, as lines"""
     try:
@@ -297,6 +312,10 @@ def main():
     parser.add_argument("--signoff", default=None, help="sign-off's folder (default: BUILD/signoff)")
     parser.add_argument("--output", help="record file (default: print)")
     parser.add_argument("--spoil", action="store_true", help="add a cell that no rule knows to the engine")
+    parser.add_argument("--design-max", type=int, required=True,
+                        help="most placed cells of the design, the top and its engines")
+    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"),
+                        help="open items; the row PENDING_KEY lists a design over its size")
     options = parser.parse_args()
     build = options.build
     signoff = options.signoff or os.path.join(build, "signoff")
@@ -342,6 +361,27 @@ def main():
     design = (engines * sum(results[ENGINE]["counts"][key] for key in SIGNOFF_PLACED)
               + sum(results[TOP]["counts"][key] for key in SIGNOFF_PLACED))
     lines += [f"design: placed cells as sign-off counts them, {engines} x engine + top = {design}"]
+
+    # size target of the design, which stays open in the pending list while it is missed
+    try:
+        listed = pending_row(options.pending)
+    except Miss as miss:
+        print(f"cell_classes: {miss}", file=sys.stderr)
+        return 1
+    over = design - options.design_max
+    verdict = f"design: {design} placed cells against at most {options.design_max}"
+    if over > 0 and listed is None:
+        print(f"cell_classes: {verdict}, {over} over, and {PENDING_KEY} is not in {shown(options.pending)}",
+              file=sys.stderr)
+        return 1
+    if over <= 0 and listed is not None:
+        print(f"cell_classes: {verdict}, met, so the row {PENDING_KEY} must leave {shown(options.pending)}",
+              file=sys.stderr)
+        return 1
+    if over > 0:
+        lines += [f"{verdict}: {over} over, open ({PENDING_KEY}: {listed})"]
+    else:
+        lines += [f"{verdict}: met, {-over} to spare"]
     text = "\n".join(lines) + "\n"
     if options.output:
         with open(options.output, "w") as handle:

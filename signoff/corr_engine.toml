@@ -53,3 +53,8 @@ reason = "the scan chains are stitched in the layout, and the RTL ties the scan 
 top = "corr_engine_tb"
 files = ["tests/corr_engine_tb.sv"]
 plusargs = ["+seed=1"]
+
+# the engine's own size target as synthesized, from the area recovery of the accumulators and lag products
+[[goal]]
+figure = "synth_cells"
+max = 20000
