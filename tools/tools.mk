@@ -55,6 +55,21 @@ define mutant_equivalence
 	$(PYTHON) tools/hooks/mutant_equiv.py --module $(1) --rtl $(2) --mutation $(3) --work $(4) --threads $(THREADS)
 endef
 
+# Equivalence of a level's RTL with a frozen release of it: the hook synthesizes the present RTL (a copy,
+# changed by the patches if any), proves that netlist against the present RTL from any power-up, then against
+# the release's reference with scan_en held at 0; only exit 0 of both passes.
+# RELEASE_CLAIM is what the second proof claims: paired (every register one to one from any power-up, the
+# checker's mode strict), replace (registers free, from any power-up) or reset (both designs from two edges of
+# rst_n low). Two edges are the fewest that reset the engine, because its first edge only loads the engine's
+# own reset register, and rst_n is free after them, so every longer reset is covered.
+# $(1) level, $(2) present RTL, $(3) release RTL, $(4) patches, $(5) work folder
+RELEASE_CLAIM = paired
+
+define release_equivalence
+	$(PYTHON) tools/hooks/release_equiv.py --top $(1) --rtl $(2) --release $(3) $(addprefix --patch ,$(4)) \
+	  --claim $(RELEASE_CLAIM) --reset rst_n --reset-cycles 2 --work $(5) --threads $(THREADS)
+endef
+
 # the checker's verdict on two designs that differ, which the damaged-input checks look for
 EQUIV_DIFFERENT = NOT-EQUIVALENT (exit 1)
 
