@@ -259,6 +259,27 @@ prove-header18-bad:
 	done
 	@echo "both changes that are not equivalent fail the proof"
 
+# Engine RTL of release 1.0, frozen in tests/release_1.0 so that the release proofs need no git history.
+# make engine-release-copy generates the copy: git show of every file that designs/corr_engine.json lists at
+# commit 3c36d46, each at its own path below the folder. It is never edited by hand.
+# check-engine-release-copy compares it with that commit, and fails, saying that nothing was checked, where
+# the clone does not hold the commit.
+.PHONY: engine-release-copy check-engine-release-copy
+RELEASE_COMMIT = 3c36d46599997ebbcfc17c23bfd404987487c76b
+RELEASE_DIR = tests/release_1.0
+RELEASE_FILES = rtl/corr_pkg.sv rtl/corr_map_pkg.sv rtl/clock_gate.v rtl/engine_delay_line.sv \
+  rtl/engine_lag_product.sv rtl/engine_accumulator.sv rtl/engine_baseline_row.sv rtl/engine_dump_selector.sv \
+  rtl/corr_engine.sv
+RELEASE_RTL = $(addprefix $(RELEASE_DIR)/,$(RELEASE_FILES))
+RELEASE_COPY_ARGS = --commit $(RELEASE_COMMIT) --design designs/$(ENGINE).json --folder $(RELEASE_DIR) \
+  --files $(RELEASE_FILES)
+
+engine-release-copy:
+	$(PYTHON) scripts/release_copy.py $(RELEASE_COPY_ARGS) --write
+
+check-engine-release-copy:
+	$(PYTHON) scripts/release_copy.py $(RELEASE_COPY_ARGS) --check
+
 check-floorplan:
 	LEVEL=$(ENGINE) BUILD_DIR=build/$(ENGINE) $(PYTHON) scripts/check_floorplan.py
 	LEVEL=$(TOP) BUILD_DIR=build/$(TOP) $(PYTHON) scripts/check_floorplan.py
