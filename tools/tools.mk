@@ -60,10 +60,11 @@ endef
 # the release's reference with scan_en held at 0; only exit 0 of both passes.
 # RELEASE_CLAIM is what the second proof claims: paired (every register one to one from any power-up, the
 # checker's mode strict), replace (registers free, from any power-up) or reset (both designs from two edges of
-# rst_n low). Two edges are the fewest that reset the engine, because its first edge only loads the engine's
+# rst_n low). The default is replace, since the recovered engine's second clock gate in each row has no
+# partner to pair with, and the checker then gives no answer in mode strict. Two edges are the fewest that reset the engine, because its first edge only loads the engine's
 # own reset register, and rst_n is free after them, so every longer reset is covered.
 # $(1) level, $(2) present RTL, $(3) release RTL, $(4) patches, $(5) work folder
-RELEASE_CLAIM = paired
+RELEASE_CLAIM = replace
 
 define release_equivalence
 	$(PYTHON) tools/hooks/release_equiv.py --top $(1) --rtl $(2) --release $(3) $(addprefix --patch ,$(4)) \
