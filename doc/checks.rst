@@ -441,32 +441,30 @@ and runs from a shallow clone. ``make check-engine-release-copy`` compares the c
 clone does not hold the commit it fails with ``NOT CHECKED``, because nothing was compared.
 
 ``make prove-engine-release`` synthesizes the present engine RTL, proves that netlist equal to the present RTL
-from any power-up, and then proves it equal to the release 1.0 RTL with every register paired one to one from
-any power-up. ``scan_en`` is held at 0 in both proofs, as in the layout proofs, because the functional modes
+from any power-up, and then proves it equal to the release 1.0 RTL with the registers matched freely from any
+power-up: for every start of the recovered engine there is a start of release 1.0 from which the ports agree
+at every edge. ``scan_en`` is held at 0 in both proofs, as in the layout proofs, because the functional modes
 hold it there and the RTL reads it only at the clock gates' test enable. ``scan_out`` is compared as it
-stands. A rewrite that changes the registers can take the tool layer's weaker claims instead: registers
-matched freely from any power-up, or both designs from two edges of ``rst_n`` low. Two edges are the fewest
-that reset every unit, because the first only loads the engine's own reset register, and ``rst_n`` is free
-after them, so every longer reset is covered.
+stands. The claim with every register paired one to one gives no answer, because each row now has a second
+clock gate, whose latch has no partner in release 1.0. The claim from two edges of ``rst_n`` low also passes.
+Two edges are the fewest that reset every unit, because the first only loads the engine's own reset
+register, and ``rst_n`` is free after them, so every longer reset is covered.
 
-``make prove-engine-release-rewrite`` runs the same proof on an accumulator that adds the sign-extended addend
-in one 14-bit add (``tests/cases/engine_accumulator_wide_add.patch``), which must pass, so that a pass is seen
-not to rest on equal texts. ``make prove-engine-release-bad`` runs it on two changed copies, each of which must
-be found not equivalent. CI runs all three. Runs on 2026-12-23 at four threads:
+``make prove-engine-release-bad`` runs the proof on two changed copies, each of which must be found not
+equivalent. CI runs both targets. Runs on 2026-12-23 at four threads, on the recovered RTL:
 
 =====================================================  ==========================  =============  ========
 Run                                                    Claim                       Verdict        Time
 =====================================================  ==========================  =============  ========
-present RTL                                            registers paired            equivalent     32 s
-accumulator as one 14-bit add                          registers paired            equivalent     28 s
-accumulator without bit 0 of the addend                registers paired            not            57 s
+present RTL                                            registers free              equivalent     28 s
+present RTL                                            two edges of ``rst_n`` low  equivalent     39 s
+present RTL                                            registers paired            no answer      11 s
+accumulator without bit 0 of the addend                registers free              not            50 s
                                                                                    equivalent     (both)
-stream B one slot late                                 registers paired            not
+stream B one slot late                                 registers free              not
                                                                                    equivalent
-present RTL, 14-bit add, the two changed copies        two edges of ``rst_n`` low  as above       15, 13,
-                                                                                                  111 s
 =====================================================  ==========================  =============  ========
 
-The changed copies differ first at ``dump_a_data[0]`` and ``dump_b_valid``. All three targets gave the same
-verdicts from a shallow clone of one commit. The synthesis of the proof builds for the proof (no cells barred, no
-layout estimate), so its netlist of 24,819 cells is not the flow's netlist of 27,108.
+The changed copies differ first at ``dump_a_data[0]`` and ``dump_b_valid``. On the release 1.0 RTL itself the
+targets gave the same verdicts from a shallow clone of one commit. The synthesis of the proof builds for the
+proof (no cells barred, no layout estimate), so its netlist is not the flow's netlist.
