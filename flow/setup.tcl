@@ -84,6 +84,50 @@ proc snap_down {value step} {
 }
 
 # scan twin of a flop master, or nothing for any other cell
+# Offset of a set of straps, VPWR and VGND alternating spacing apart from origin, that keeps every strap
+# centre farthest from the given edges; the offset and that clearance.
+proc clear_offset {edges origin spacing} {
+    set best_offset 0.0
+    set best_clearance -1.0
+    for {set step 0} {$step < 10 * $spacing} {incr step} {
+        set offset [expr {$step / 10.0}]
+        set clearance $spacing
+        foreach edge $edges {
+            set distance [expr {fmod($edge - $origin - $offset + 100 * $spacing, $spacing)}]
+            set clearance [expr {min($clearance, $distance, $spacing - $distance)}]
+        }
+        if {$clearance > $best_clearance} {
+            set best_clearance $clearance
+            set best_offset $offset
+        }
+    }
+    return [list $best_offset $best_clearance]
+}
+
+# The y of every end that a horizontal mesh strap must keep clear of: the ends of the macros' met4 supply pins
+# and the south and north edges of their halos, where the core straps stop.
+proc mesh_ends {block halo} {
+    set ends {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend ends [expr {[micron [$box yMin]] - $halo}] [expr {[micron [$box yMax]] + $halo}]
+        set transform [$inst getTransform]
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} continue
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "met4"} continue
+                    set rect [odb::new_Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    $transform apply $rect
+                    lappend ends [micron [$rect yMin]] [micron [$rect yMax]]
+                }
+            }
+        }
+    }
+    return [lsort -real -unique $ends]
+}
+
 proc scan_twin {master} {
     if {![regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+_[0-9]+)$} [$master getName] -> prefix name]} {
         return ""

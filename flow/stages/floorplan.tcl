@@ -84,7 +84,7 @@ if {$level eq "corr_engine"} {
     set engine_y [expr {$south_bank_top + $inner_channel}]
     set die_height [expr {[snap_up [expr {$north_bank_top + $edge_strip - 2 * $core_margin_y}] $row_height] \
         + 2 * $core_margin_y}]
-    puts $report [format "inner channels         %.2f um each" $inner_channel]
+    puts $report [format "inner channels midway  %.2f um each" $inner_channel]
 }
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
@@ -145,6 +145,40 @@ if {$level eq "abingdon_corr"} {
         dict set bank_x $index $x
         puts $report [format "%-22s %.2f %.2f %s (bank %d)" [dict get $banks $index] $x $y $orient $index]
     }
+
+    # engine row for the mesh
+    # The met5 mesh must clear the ends of the macros' met4 supply pins and of the core straps at their halos.
+    # The engine row moves from midway between the banks to the nearest height, within 12 um, at which the
+    # best mesh offset clears those ends by 1.5 um more than the strap's half width, or else clears them most.
+    set wanted [expr {$mesh_width / 2 + 1.5}]
+    set best_shift 0.0
+    set best_clearance -1.0
+    for {set step -120} {$step <= 120} {incr step} {
+        set shift [expr {$step / 10.0}]
+        foreach engine $engines x $engine_x {
+            set inst [$block findInst $engine]
+            $inst setPlacementStatus PLACED
+            $inst setLocation [dbu $x] [dbu [expr {$engine_y + $shift}]]
+        }
+        set clearance [lindex [clear_offset [mesh_ends $block $macro_halo] [micron [[$block getCoreArea] yMin]] \
+            [expr {$mesh_pitch / 2}]] 1]
+        set enough [expr {$clearance >= $wanted}]
+        set best_enough [expr {$best_clearance >= $wanted}]
+        if {($enough && (!$best_enough || abs($shift) < abs($best_shift)))
+                || (!$enough && !$best_enough && $clearance > $best_clearance + 1e-6)} {
+            set best_clearance $clearance
+            set best_shift $shift
+        }
+    }
+    set engine_y [expr {$engine_y + $best_shift}]
+    foreach engine $engines x $engine_x {
+        [$block findInst $engine] setPlacementStatus PLACED
+        place_macro -macro_name $engine -location [list $x $engine_y] -orientation R0 -exact
+    }
+    puts $report [format "engine row             %.2f um, %+.1f um from midway, mesh clearance %.1f um" \
+        $engine_y $best_shift $best_clearance]
+    puts $report [format "inner channels         %.2f um south, %.2f um north" \
+        [expr {$engine_y - $south_bank_top}] [expr {$north_bank_y - $engine_y - $engine_height}]]
 
     # keep-outs
     # The gaps between banks and the engine channels are for routing only: the nets round each bank and

@@ -16,26 +16,6 @@ if {$level eq "abingdon_corr"} {
 global_connect
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
-# Offset of a set of straps, VPWR and VGND alternating spacing apart from origin, that keeps every strap
-# centre farthest from the given edges; the offset and that clearance.
-proc clear_offset {edges origin spacing} {
-    set best_offset 0.0
-    set best_clearance -1.0
-    for {set step 0} {$step < 10 * $spacing} {incr step} {
-        set offset [expr {$step / 10.0}]
-        set clearance $spacing
-        foreach edge $edges {
-            set distance [expr {fmod($edge - $origin - $offset + 100 * $spacing, $spacing)}]
-            set clearance [expr {min($clearance, $distance, $spacing - $distance)}]
-        }
-        if {$clearance > $best_clearance} {
-            set best_clearance $clearance
-            set best_offset $offset
-        }
-    }
-    return [list $best_offset $best_clearance]
-}
-
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -pins $pin_layers
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
@@ -68,30 +48,18 @@ add_pdn_connect -grid core -layers [list met1 $strap_layer]
 
 if {$level eq "abingdon_corr"} {
     # mesh offset
-    # A mesh strap that ends half across the end of a macro's met4 supply pin leaves no room for a via there.
-    # The offset is chosen so that every strap clears the ends of those pins by the most.
-    set ends {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set transform [$inst getTransform]
-        foreach mterm [[$inst getMaster] getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} continue
-            foreach mpin [$mterm getMPins] {
-                foreach box [$mpin getGeometry] {
-                    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "met4"} continue
-                    set rect [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                    $transform apply $rect
-                    lappend ends [micron [$rect yMin]] [micron [$rect yMax]]
-                }
-            }
-        }
-    }
-    lassign [clear_offset [lsort -real -unique $ends] [micron [[$block getCoreArea] yMin]] \
+    # A mesh strap that lies half across the end of a macro's met4 supply pin, or across the end of a core strap
+    # at a macro's halo, leaves no room for a via there. The offset is chosen so that every strap clears both
+    # kinds of end by the most; the floorplan has set the engine row where that clearance is largest.
+    lassign [clear_offset [mesh_ends $block $macro_halo] [micron [[$block getCoreArea] yMin]] \
         [expr {$mesh_pitch / 2}]] best_offset best_clearance
     set report [open $report_dir/power.txt a]
-    puts $report [format "mesh offset %.1f um, clearance from macro pin ends %.1f um (strap half width %.1f um)" \
+    puts $report [format "mesh offset %.1f um, clearance from macro pin and halo ends %.1f um (strap half width %.1f um)" \
         $best_offset $best_clearance [expr {$mesh_width / 2}]]
     close $report
+    if {$best_clearance <= $mesh_width / 2} {
+        error "no mesh offset clears the ends of the macro pins and halos"
+    }
 
     add_pdn_stripe -grid core -layer $mesh_layer -width $mesh_width -pitch $mesh_pitch -offset $best_offset \
         -extend_to_boundary
