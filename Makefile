@@ -283,6 +283,12 @@ RELEASE_CASES_BAD = engine_accumulator_bit0_change engine_stream_b_late_change
 prove-engine-release:
 	$(call release_equivalence,$(ENGINE),$(ENGINE_RTL),$(RELEASE_RTL),,$(PROOF_DIR)/engine_release)
 
+# The engine mutant with the row clock always enabled only costs power, so the release proof with it applied
+# must pass.
+.PHONY: prove-row-clock
+prove-row-clock:
+	$(call release_equivalence,$(ENGINE),$(ENGINE_RTL),$(RELEASE_RTL),tests/cases/engine_row_clock_mutant.patch,$(PROOF_DIR)/engine_row_clock)
+
 prove-engine-release-bad:
 	@for case in $(RELEASE_CASES_BAD); do \
 	  ! $(call release_equivalence,$(ENGINE),$(ENGINE_RTL),$(RELEASE_RTL),tests/cases/$$case.patch,$(PROOF_DIR)/$$case) \
@@ -513,7 +519,7 @@ CI_STEPS = check-tools lock check-map lint check-lag-product design-engine desig
            equiv-engine equiv-top equiv-layout-engine equiv-layout-top \
            check-floorplan check-floorplan-spoils early check-scan check-x check-latency check-bist-netlist \
            prove-header18 prove-header18-bad prove-engine-release \
-           prove-engine-release-bad
+           prove-engine-release-bad prove-row-clock
 
 # The routed levels are held to sign-off's layout and timing checks that need no GDS: an illegal macro, an
 # unconnected supply, an unrouted net or a router violation, an unconstrained endpoint, a constraint that
