@@ -91,6 +91,25 @@ synth-engine-units: synth-engine
 	  --report build/$(ENGINE)/synth/report.txt --scan-swap build/$(ENGINE)/reports/scan_swap.txt \
 	  --output runs/engine_units.txt
 
+# The engine at LAGS 4 to 7: a copy of the RTL with LAGS changed, synthesized as the engine is, beside the
+# routed LAGS 3 build, gives the engine outline, die and placed size that each would need.
+.PHONY: size-by-lags
+LAGS_DIR = build/lags
+
+size-by-lags: synth-engine
+	@set -e; for lags in 4 5 6 7; do \
+	  mkdir -p $(LAGS_DIR)/$$lags/rtl; \
+	  for file in $(ENGINE_RTL); do cp $$file $(LAGS_DIR)/$$lags/rtl/; done; \
+	  sed -i "s/localparam int LAGS = 3;/localparam int LAGS = $$lags;/" $(LAGS_DIR)/$$lags/rtl/corr_pkg.sv; \
+	  grep -q "LAGS = $$lags;" $(LAGS_DIR)/$$lags/rtl/corr_pkg.sv; \
+	  LEVEL=$(ENGINE) OUT_DIR=$(LAGS_DIR)/$$lags/synth THREADS=$(SYNTH_THREADS) \
+	    RTL_FILES="$(addprefix $(LAGS_DIR)/$$lags/rtl/,$(notdir $(ENGINE_RTL)))" \
+	    SDC_FILE=constraints/$(ENGINE)_func.sdc SDC_MERGED=1 MACRO_LIBS= MACRO_LEFS= BLACKBOXES= SYNTH_KEEP_MODULES=1 \
+	    $(SYNTH_CMD) > $(LAGS_DIR)/$$lags/synth.log 2>&1 || { tail -n 20 $(LAGS_DIR)/$$lags/synth.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/size_by_lags.py --signoff $(SIGNOFF_DIR) --output runs/size_by_lags.txt \
+	  --synth 3=build/$(ENGINE)/synth/report.txt $(foreach lags,4 5 6 7,$(lags)=$(LAGS_DIR)/$(lags)/synth/report.txt)
+
 # layout
 # The stages read the merged constraints, in which scan_en and the BIST mode are free, so that repair sees the
 # paths of every mode.

@@ -187,6 +187,9 @@ def classify(name, master, masters, synthesized, layout):
 
     if FLOP.fullmatch(master) or CLOCK_GATE.fullmatch(master):
         return None
+    # Timing repair after the clock tree rebuilds some logic cones, whose new gates it names remapN.
+    if re.fullmatch(r"remap\d+", name) and not TIE.fullmatch(master):
+        return "repair", "remapN: logic rebuilt by timing repair, cts stage"
     for kind_name, pattern, stage in STAGE_NAMES:
         if not re.fullmatch(pattern, name):
             continue
