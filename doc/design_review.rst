@@ -8,7 +8,8 @@ carries, or the reason for none, and the test or run that covers it. DR-1 to DR-
 review, DR-11 to DR-14 from a second one, and DR-15 to DR-21 from a review of the changes that the
 specification made to the plan (one pattern with per-engine wiring, 3 lags, the floorplan at 3 lags, the
 readout rules, BIST entry and exit, and the reset rules). DR-22 to DR-27 come from a review of the signed-off
-design and its records. Every finding was upheld. Figures are those of the design at 3
+design and its records, and DR-28 to DR-32 from a review of the plan for the engine's area recovery in
+release 1.1. Every finding was upheld. Figures are those of the design at 3
 lags, except where a case names 7 lags.
 
 A finding is high when the design as specified could not meet the requirements in normal operation, medium
@@ -242,4 +243,47 @@ case untested.
        could not be followed from another checkout.
      - Every generator writes paths relative to the repository root.
      - The records of ``make signoff``'s own checks in ``runs/``.
-
+   * - DR-28
+     - high
+     - A target of 50 cells an accumulator leaves room only for a ripple carry of full-adder cells, whose carry
+       takes 0.83 to 0.89 ns a bit at ss_100C_1v60, so bits 5 to 13 would take about 7.8 ns against 2.8 ns for
+       the release 1.0 incrementer, and an accumulator restarted near zero carries through all 14 bits in
+       normal operation. A count can also look met on a synthesis whose clock was relaxed by one failing path.
+     - The accumulator target is at most 65 cells, counted only from a synthesis at 10 ns whose estimated
+       setup slack at ss is not negative, and the upper bits keep a fast carry. The engine's goal of 20,000
+       synthesized cells stands.
+     - ``make synth-engine-units`` (``runs/engine_units.txt``) and the placed and routed engine's timing at
+       ss.
+   * - DR-29
+     - high
+     - The top's sign-off runs the testbench on the SRAM model of the BIST fault bench, which holds the access
+       log of the bench's bank access check and the fault injection, and the netlist BIST check binds the
+       BIST monitor. Neither file was held by the lock, so the access check could be blinded with the lock
+       check still passing.
+     - Both files are in the lock.
+     - ``signoff lock``.
+   * - DR-30
+     - medium
+     - About 112,000 placed cells is the requirements' estimate at 7 lags; at 3 lags the same estimate is about
+       61,600. Comparing the 3-lag design with 112,000 alone hides that each lag costs more than planned.
+     - ``LAGS`` stays set by the sizing rule and the design is held to 112,000, and the specification also gives
+       the design at 3 lags against about 61,600 and its own estimate at 3 to 7 lags against the requirements',
+       with the die that each would need at 58%.
+     - The Size section of the specification and the release 1.1 record.
+   * - DR-31
+     - medium
+     - At a release the mutants check counts each level's own bench alone. A mutant in the accumulator's reset
+       or restart term shows only in the first dump period after reset, which the banks discard, so only the
+       engine's extra bench would see it, and the locked bench cannot be changed to answer it.
+     - The mutants check runs at the release bars on the first draft of the recovered RTL, before layout, and a
+       survivor that the locked bench misses is listed as open with the bench change that would catch it.
+     - The mutants check on the recovered RTL (``runs/mutants.rst``).
+   * - DR-32
+     - low
+     - Giving the accumulator both partial products as addends needs another row of full adders and carry
+       stage, and the halved sums then need a carry-in on valid, or bit 0 turns constant again (DR-7). The
+       bank row fixes the die width, so a narrower engine would only widen the channels between banks past
+       50 um.
+     - The two-addend form is not used. The engine keeps its width of 703.34 um and its height follows 58%
+       utilization, so the inner channels grow and the die stays 3,074.18 x 1,923.04 um.
+     - ``make check-floorplan`` (channels, utilization).

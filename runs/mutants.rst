@@ -274,3 +274,36 @@ in Verilator on one machine, and sign-off's bench check counted 8.3 s of simulat
 netlists from three random starts and from all ones (``--only lock,design,bench,gatesim``). The fault test
 passed in the bench runner and in the mutants check. The mutants check was run on this bench, and its counts
 are the last two rows of the table above.
+
+Release 1.1, the recovered engine
+---------------------------------
+
+The mutants and coverage checks were run at both levels on the recovered engine RTL before its layout, with
+``--only lock,bench,coverage,mutants -j 4`` (``-j 3`` for the second top run). At a release only each
+level's own bench counts, so the figures below are those of the own bench alone.
+
+==========================================  =============  =============  =============  =============
+RTL                                         Engine, all    Engine,        Top, all       Top, control
+                                                           control
+==========================================  =============  =============  =============  =============
+First draft (toggle-chain accumulator,      30 of 30       17 of 20       28 of 30       20 of 20
+product gated in the lag product)           (one drawn                    (survivor 13)
+                                            mutant proved
+                                            equivalent by
+                                            the check)
+Recovered RTL as released                   29 of 30       17 of 20       28 of 30       20 of 20
+                                            (survivor 28)                 (survivor 13)
+Bars                                        85%            70%            85%            70%
+==========================================  =============  =============  =============  =============
+
+Every figure passes its bar, and the locked bench leaves no survivor that a change of the bench could
+catch. The three engine control mutants that the own bench misses (reset terms of the row clock enable and
+``rst_n_q`` stuck at 1) show only in the first dump after a reset, which every bank discards, and the
+engine's extra bench ``tests/corr_engine_tb.sv`` catches all three, as it caught mutant 100 in release 1.0.
+
+Engine survivor 28 sets the row clock enable of stream B row 0 to 1. With the clock always running, an edge
+without a valid sample adds a gated zero to every accumulator and the row word keeps its own clock gated by
+the take, so the change costs only power. In the first draft the check's own proof found the same change
+equivalent; on the released RTL its proof did not finish. ``make prove-row-clock`` applies the change as a
+patch (``tests/cases/engine_row_clock_mutant.patch``) and proves the engine equal to release 1.0 from any
+power-up, 19 s on four cores, so it is equivalent to the design. The mutants check still counts it.
