@@ -128,6 +128,27 @@ proc mesh_ends {block halo} {
     return [lsort -real -unique $ends]
 }
 
+# The platform's technology LEF gives the cut layers' resistance per square, which extraction reads as a few
+# milliohms a cut. Before extracting, each cut takes the resistance per cut of the kit's own technology LEF
+# (9.3 ohms a contact on sky130), or clock arrivals through the many vias of a tree come out up to 0.24 ns
+# early against sign-off's extraction.
+proc set_cut_resistances {} {
+    set file $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set tech [ord::get_db_tech]
+    foreach cut {mcon via via2 via3 via4} {
+        set start [string first "\nLAYER $cut\n" $text]
+        set end [string first "\nEND $cut\n" $text $start]
+        if {$start < 0 || $end < 0
+                || ![regexp {RESISTANCE ([0-9.]+) ;} [string range $text $start $end] -> ohms]} {
+            error "$file gives no resistance of $cut"
+        }
+        [$tech findLayer $cut] setResistance $ohms
+    }
+}
+
 proc scan_twin {master} {
     if {![regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+_[0-9]+)$} [$master getName] -> prefix name]} {
         return ""

@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 proc extract_corners {} {
     global build_dir
     set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+    set_cut_resistances
     foreach {corner extremity} {slow max fast min} {
         extract_parasitics -ext_model_file $rules.$extremity.calibre
         write_spef $build_dir/eco_$corner.spef

@@ -33,6 +33,7 @@ write_verilog -remove_cells $physical_cells $build_dir/final.v
 # parasitics
 # slow with the maximum, fast with the minimum and typical with the nominal extraction rules
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set_cut_resistances
 foreach {corner extremity} {slow max fast min typical nom} {
     extract_parasitics -ext_model_file $rules.$extremity.calibre
     write_spef $build_dir/final_$corner.spef
