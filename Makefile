@@ -407,6 +407,29 @@ cell-classes-bad:
 	@grep -q '^cell_classes: $(ENGINE): no rule classifies 1 cells: eco_patch1 ' $(CHECKS2_DIR)/cell_classes_bad.txt
 	@echo "a cell that no rule knows fails the classification"
 
+# The top's repair cells split by the nets that they serve, held to the top's repair count in the cell classes.
+# Each bad run must fail: one gives engine 0's sample staging registers the name of a unit that no rule knows,
+# the other holds the split to a repair count one above the record's.
+.PHONY: repair-split repair-split-bad
+REPAIR_SPLIT_DEF ?= build/$(TOP)/final.def
+REPAIR_SPLIT_CLASSES ?= runs/cell_classes.txt
+REPAIR_SPLIT_OUT ?= runs/repair_split.txt
+REPAIR_SPLIT_ARGS = --def $(REPAIR_SPLIT_DEF) --netlist build/$(TOP)/synth/$(TOP).v
+
+repair-split:
+	$(PYTHON) scripts/repair_split.py $(REPAIR_SPLIT_ARGS) $(if $(REPAIR_SPLIT_CLASSES),--classes $(REPAIR_SPLIT_CLASSES)) \
+	  --command "make repair-split" --output $(REPAIR_SPLIT_OUT)
+
+repair-split-bad:
+	@mkdir -p $(CHECKS2_DIR)
+	@! $(PYTHON) scripts/repair_split.py $(REPAIR_SPLIT_ARGS) --spoil > $(CHECKS2_DIR)/repair_split_bad_unit.txt 2>&1
+	@grep -q '^repair_split: no unit is known for cell u_spoiled_fanout$$' $(CHECKS2_DIR)/repair_split_bad_unit.txt
+	@awk '$$1 == "repair" { $$4 += 1 } { print }' $(REPAIR_SPLIT_CLASSES) > $(CHECKS2_DIR)/cell_classes_plus_one.txt
+	@! $(PYTHON) scripts/repair_split.py $(REPAIR_SPLIT_ARGS) --classes $(CHECKS2_DIR)/cell_classes_plus_one.txt \
+	  > $(CHECKS2_DIR)/repair_split_bad_count.txt 2>&1
+	@grep -q '^repair_split: [0-9]* repair cells in .*, [0-9]* in ' $(CHECKS2_DIR)/repair_split_bad_count.txt
+	@echo "a register of no known unit and a repair count that differs from the record's each fail the split"
+
 # The last netlist of a level is its routed one, unless a stage has run since, or else one written from the DEF
 # of its last stage. It is copied first, so that a layout run in the meantime cannot change it under the checker.
 # $(1) level, $(2) macro LEF files

@@ -421,6 +421,17 @@ Cells by class
 section. Every cell must fall under exactly one rule, and the counts, area and utilization must equal the
 figures of the last sign-off run. ``make cell-classes-bad`` adds a cell that no rule knows, which must fail.
 
+``make repair-split`` runs ``scripts/repair_split.py`` on the top's routed DEF and writes
+``runs/repair_split.txt``, which splits the top's repair cells by the nets that they serve: the sample bus, the
+dump streams (from the engines' dump pins through the collection and the FIFO to the readout port), the bank
+units with their macro pins, the reset, ``scan_en`` and the rest. Each repair cell is followed back through the
+buffers that the layout added to the driver ahead of them and forward to their loads. A driver that is a port,
+an engine or bank pin or a register of a known unit decides the class, and a driver in unnamed logic takes the
+class of the registers and pins that its loads reach. A register of no known unit fails the split, a tree that
+reaches none is counted as unclassified under the rest, and the total must equal the top's repair count in
+``runs/cell_classes.txt``. ``make repair-split-bad`` renames engine 0's sample staging registers and raises the
+record's count by one, and each must fail.
+
 Proof of the header bit 18 mutant
 ---------------------------------
 
