@@ -205,6 +205,9 @@ class Split:
             load = re.fullmatch(r"(.+)_\d+", inst)
             if load and load.group(1) in self.layout["components"]:
                 return self.unit(load.group(1), None)
+            # logic that setup repair wrote anew in place of synthesized cells
+            if re.fullmatch(r"remap\d+", inst):
+                return None
             raise Miss(f"cell {inst} ({master}) is neither synthesized nor a buffer")
         return lookup(UNITS, inst.split(".")[0], "cell")
 
