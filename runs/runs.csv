@@ -30,3 +30,8 @@ top_final,abingdon_corr,3,sign-off PASS,+0.752,0,+0.096,0,0,334379,3074.18 x 192
 top_leaf_balance,abingdon_corr,3,sign-off PASS (clock spread 261 ps flat),+0.750,0,+0.091,0,0,334486,3074.18 x 1923.04,Top routing and sign-off
 release_1_0,corr_engine,3,sign-off PASS and release bars (clean rebuild),+0.778,0,+0.056,0,0,258508,703.34 x 641.92,Release build and release bars
 release_1_0,abingdon_corr,3,sign-off PASS and release bars (clean rebuild),+0.750,0,+0.091,0,0,334486,3074.18 x 1923.04,Release build and release bars
+repair_unkept_pass,abingdon_corr,3,route (116 slew violations; ECO stopped),+0.793 (flow),0,+0.109,0,0,,3074.18 x 1923.04,Top repair split
+repair_read_data_kept,abingdon_corr,3,finish (48 slew and 5 load violations),+0.169 (flow),0,+0.091,0,0,,3074.18 x 1923.04,Top repair split
+repair_ixq_north,abingdon_corr,3,finish (clock spread 0.319 ns),+0.966 (flow),0,+0.073,0,0,,3074.18 x 1923.04,Top repair split
+repair_ixq_south,abingdon_corr,3,finish (clock spread 0.260 ns),+0.490 (flow),0,+0.053,0,0,,3074.18 x 1923.04,Top repair split
+repair_baseline,abingdon_corr,3,sign-off trial (8 checks passed),+0.750,0,+0.091,0,0,334486,3074.18 x 1923.04,Top repair split
