@@ -35,3 +35,7 @@ repair_read_data_kept,abingdon_corr,3,finish (48 slew and 5 load violations),+0.
 repair_ixq_north,abingdon_corr,3,finish (clock spread 0.319 ns),+0.966 (flow),0,+0.073,0,0,,3074.18 x 1923.04,Top repair split
 repair_ixq_south,abingdon_corr,3,finish (clock spread 0.260 ns),+0.490 (flow),0,+0.053,0,0,,3074.18 x 1923.04,Top repair split
 repair_baseline,abingdon_corr,3,sign-off trial (8 checks passed),+0.750,0,+0.091,0,0,334486,3074.18 x 1923.04,Top repair split
+release_1_1_first,corr_engine,3,sign-off PASS (flow extraction with the platform's via resistance),+0.706,0,+0.056,0,0,211605,703.34 x 541.28,Release 1.1 build
+release_1_1_first,abingdon_corr,3,sign-off PASS; clock spread 316 ps flat,+0.640,0,+0.094,0,0,326537,3074.18 x 1923.04,Release 1.1 build
+release_1_1,corr_engine,3,sign-off PASS and release bars (clean rebuild),+0.706,0,+0.056,0,0,211605,703.34 x 541.28,Release 1.1 build
+release_1_1,abingdon_corr,3,sign-off PASS (clean rebuild); clock spread 305 ps flat,+0.330,0,+0.086,0,0,347560,3074.18 x 1923.04,Release 1.1 build
