@@ -479,3 +479,19 @@ stream B one slot late                                 registers free           
 The changed copies differ first at ``dump_a_data[0]`` and ``dump_b_valid``. On the release 1.0 RTL itself the
 targets gave the same verdicts from a shallow clone of one commit. The synthesis of the proof builds for the
 proof (no cells barred, no layout estimate), so its netlist is not the flow's netlist.
+
+Lag product against release 1.0
+-------------------------------
+
+``make check-lag-product`` simulates the lag product of release 1.1 beside that of release 1.0 (kept as
+``tests/cases/lag_product_release.sv``) for all 256 pairs of samples, with the offset bits taken from tap 0 of
+a real delay line, and passes only on ``lag_product: 256 passed, 0 failed``. Copies with the sign of one term
+inverted, one pair wrong, I and Q swapped in the delay line's offset bits, or a wrong sample bit in one term
+failed it (256, 1, 128 and 128 pairs). CI runs it.
+
+Row clock survivor
+------------------
+
+``make prove-row-clock`` applies the engine mutant that sets a row's clock enable to 1
+(``tests/cases/engine_row_clock_mutant.patch``) and runs the proof against release 1.0 on it, which must pass
+(``runs/mutants.rst``). CI runs it.

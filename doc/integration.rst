@@ -41,9 +41,9 @@ and DRC are left to sign-off and the flat timing check.
 ====================  ==========================================  ==========================================
 Item                  ``corr_engine``                             ``abingdon_corr``
 ====================  ==========================================  ==========================================
-Netlist, linked       30,176 instances of 159 cells, 95 ports     28,262 instances of 182 cells, 236 ports,
+Netlist, linked       21,019 instances of 120 cells, 95 ports     28,882 instances of 176 cells, 236 ports,
                                                                   4 ``corr_engine`` and 8 banks
-Abstract              703.34 x 641.92 um, 95 signal pins,         3,074.18 x 1,923.04 um, 236 signal pins,
+Abstract              703.34 x 541.28 um, 95 signal pins,         3,074.18 x 1,923.04 um, 236 signal pins,
                       ``VPWR`` and ``VGND``                       ``VPWR`` and ``VGND``
 Timing views          95 pins in each of the three                236 pins in each of the three
 Parasitics            every driver with a load annotated in       every driver with a load annotated in
@@ -51,17 +51,16 @@ Parasitics            every driver with a load annotated in       every driver w
 Constraints           ``func`` and ``shift``, 292 commands        ``func`` and ``bist``, 725 commands each,
                       each, ``clk`` at 10.0 and 40.0 ns           ``shift``, 717, ``clk`` at 10.0, 10.0 and
                                                                   40.0 ns
-GDS                   top cell ``corr_engine``, 175 cells         top cell ``abingdon_corr``, 382 cells,
+GDS                   top cell ``corr_engine``, 135 cells         top cell ``abingdon_corr``, 366 cells,
                                                                   4 ``corr_engine`` and 8 banks
 ====================  ==========================================  ==========================================
 
 In the recorded run of 2026-12-23 every item passed, with no warning from any read and no unmatched object. The pins
 of every abstract and timing view match the netlist's ports by name and direction. The drivers that carry no
-parasitics drive no wire: in the engine two unused carry outputs of full adders, and at the top its 33 tie
-cells, the ``dump_a_valid`` and ``dump_b_valid`` outputs of the four engines, which the top leaves open,
-and 75 cells named ``antload*`` with open outputs. No cell of either GDS is unresolved or empty, and the
+parasitics drive no wire: 7 outputs without a load in the engine, and at the top its 33 tie cells and 85
+outputs without a load, as the read-back counts them. No cell of either GDS is unresolved or empty, and the
 engine cell inside the top's GDS has the outline and instances of the engine's own GDS. The engines are
-placed unrotated with their origins at x = 70.38, 813.74, 1,557.10 and 2,300.46 um and y = 641.12 um. The
+placed unrotated with their origins at x = 70.38, 813.74, 1,557.10 and 2,300.46 um and y = 683.04 um. The
 south banks are unrotated and the north banks mirrored about the x axis.
 
 ``make check-views-bad`` shows that the read-back fails on a damaged copy of one input of the top, each
@@ -109,35 +108,34 @@ the wire across the boundary, and the part inside the engine up to the capturing
 ==========  =========  ========================  ============  =====  ======  =============================  =======  =====  ======
 Mode        Direction  Budget                    Corner        Check  Slack   Engine pin                     Outside  Wire   Inside
 ==========  =========  ========================  ============  =====  ======  =============================  =======  =====  ======
-func, bist  into       input 6.0, inside 3.7     ss_100C_1v60  setup  5.978   ``u_engine0/smp_data[35]``     2.117    0.001  0.873
-func, bist  into       minimum 0.0               ss_100C_1v60  hold   0.967   ``u_engine2/smp_data[6]``      0.604    0.001  0.476
-func, bist  into       input 6.0, inside 3.7     ff_n40C_1v95  setup  8.497   ``u_engine0/smp_data[35]``     0.693    0.000  0.294
-func, bist  into       minimum 0.0               ff_n40C_1v95  hold   0.252   ``u_engine2/smp_data[44]``     0.219    0.000  0.148
-func, bist  out of     output 6.0, inside 3.7    ss_100C_1v60  setup  6.528   ``u_engine3/dump_b_data[1]``   0.969    0.005  1.492
-func, bist  out of     minimum 0.0               ss_100C_1v60  hold   0.976   ``u_engine2/dump_a_data[6]``   0.000    0.000  0.933
-func, bist  out of     output 6.0, inside 3.7    ff_n40C_1v95  setup  8.651   ``u_engine0/dump_b_data[11]``  0.295    0.000  0.487
-func, bist  out of     minimum 0.0               ff_n40C_1v95  hold   0.304   ``u_engine2/dump_a_data[6]``   0.000    0.001  0.331
-shift       into       input 20.0, inside 19.7   ss_100C_1v60  setup  35.978  ``u_engine0/smp_data[35]``     2.117    0.001  0.873
-shift       into       minimum 0.0               ss_100C_1v60  hold   0.967   ``u_engine2/smp_data[6]``      0.604    0.001  0.476
-shift       into       input 20.0, inside 19.7   ff_n40C_1v95  setup  38.497  ``u_engine0/smp_data[35]``     0.693    0.000  0.294
-shift       into       minimum 0.0               ff_n40C_1v95  hold   0.252   ``u_engine2/smp_data[44]``     0.219    0.000  0.148
-shift       out of     output 20.0, inside 19.7  ss_100C_1v60  setup  36.528  ``u_engine3/dump_b_data[1]``   0.969    0.005  1.492
-shift       out of     minimum 0.0               ss_100C_1v60  hold   0.976   ``u_engine2/dump_a_data[6]``   0.000    0.000  0.933
-shift       out of     output 20.0, inside 19.7  ff_n40C_1v95  setup  38.651  ``u_engine0/dump_b_data[11]``  0.295    0.000  0.487
-shift       out of     minimum 0.0               ff_n40C_1v95  hold   0.304   ``u_engine2/dump_a_data[6]``   0.000    0.001  0.331
+func, bist  into       input 6.0, inside 3.7     ss_100C_1v60  setup  6.562   ``u_engine0/smp_data[1]``      1.218    0.002  1.227 
+func, bist  into       minimum 0.0               ss_100C_1v60  hold   0.813   ``u_engine2/smp_data[35]``     0.619    0.001  0.366 
+func, bist  into       input 6.0, inside 3.7     ff_n40C_1v95  setup  8.712   ``u_engine0/smp_data[1]``      0.408    0.001  0.389 
+func, bist  into       minimum 0.0               ff_n40C_1v95  hold   0.196   ``u_engine2/smp_data[35]``     0.216    0.000  0.148 
+func, bist  out of     output 6.0, inside 3.7    ss_100C_1v60  setup  6.285   ``u_engine3/dump_b_data[3]``   1.680    0.002  1.009 
+func, bist  out of     minimum 0.0               ss_100C_1v60  hold   0.920   ``u_engine3/dump_a_data[10]``  0.242    0.000  0.802 
+func, bist  out of     output 6.0, inside 3.7    ff_n40C_1v95  setup  8.620   ``u_engine3/dump_b_data[3]``   0.540    0.001  0.385 
+func, bist  out of     minimum 0.0               ff_n40C_1v95  hold   0.271   ``u_engine1/dump_a_data[4]``   0.074    0.001  0.306 
+shift       into       input 20.0, inside 19.7   ss_100C_1v60  setup  36.562  ``u_engine0/smp_data[1]``      1.218    0.002  1.227 
+shift       into       minimum 0.0               ss_100C_1v60  hold   0.813   ``u_engine2/smp_data[35]``     0.619    0.001  0.366 
+shift       into       input 20.0, inside 19.7   ff_n40C_1v95  setup  38.712  ``u_engine0/smp_data[1]``      0.408    0.001  0.389 
+shift       into       minimum 0.0               ff_n40C_1v95  hold   0.196   ``u_engine2/smp_data[35]``     0.216    0.000  0.148 
+shift       out of     output 20.0, inside 19.7  ss_100C_1v60  setup  36.285  ``u_engine3/dump_b_data[3]``   1.680    0.002  1.009 
+shift       out of     minimum 0.0               ss_100C_1v60  hold   0.920   ``u_engine3/dump_a_data[10]``  0.242    0.000  0.802 
+shift       out of     output 20.0, inside 19.7  ff_n40C_1v95  setup  38.620  ``u_engine3/dump_b_data[3]``   0.540    0.001  0.385 
+shift       out of     minimum 0.0               ff_n40C_1v95  hold   0.271   ``u_engine1/dump_a_data[4]``   0.074    0.001  0.306 
 ==========  =========  ========================  ============  =====  ======  =============================  =======  =====  ======
 
 The inside part is set by the engine's own layout, and the engine's sign-off holds every port to its
-budget. On the worst paths above it is at most 1.492 ns (to ``dump_b_data[1]`` at the slow corner) against
+budget. On the worst paths above it is at most 1.227 ns (from ``smp_data[1]`` at the slow corner) against
 the 3.7 ns. The outside part is the top's and is what another placement of the engine changes. It leaves out
 the clock skew between the levels, which the 6.0 ns include at up to 0.3 ns, so the top's side of a path is
 within budget while its outside part stays under 5.7 ns, less the setup time of the top's register that
-captures an engine output. On the worst paths it is at most 2.117 ns
-(from the staging register of ``smp_data[35]`` at the slow corner). Hold is met on every functional path
-across the boundary, by at least 0.252 ns at the fast corner. The scan data paths, which the table leaves out,
-run between the top's scan ports and the engines and are bound by the top's port budgets. Their worst in the
-record is 1.889 ns of setup slack into ``u_engine1`` at the slow corner and 0.217 ns of hold slack into
-``u_engine3`` at the fast corner, both in ``func``.
+captures an engine output. On the worst paths it is at most 1.680 ns
+(to the bank register of ``dump_b_data[3]`` at the slow corner). Hold is met on every functional path
+across the boundary, by at least 0.196 ns at the fast corner. The scan data paths, which the table leaves out,
+run between the top's scan ports and the engines and are bound by the top's port budgets. Their worst setup
+slack in the record is 1.403 ns out of ``u_engine2`` at the slow corner, in ``func``.
 
 Supplies
 --------

@@ -1,5 +1,94 @@
-Abingdon-CORR release 1.0
-=========================
+Abingdon-CORR releases
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 recovers the engine's area at ``LAGS`` 3 with nothing changed at the ports of either level: the
+same dump schedule, dump-to-write latency (4 edges), forwarding latency (3), flops at the engine's ports and
+scan chains. The hand-off views are those of release 1.0, rebuilt, and the engine's abstract is 100.64 um
+shorter. Release 1.1 is commit ``0a8e4d3``, tagged ``v1.1``. One ``make signoff`` run of that commit on
+2026-12-23 rebuilt both levels with an empty build folder and gave ``SIGNOFF PASS`` at both levels
+(``runs/release_1.1.rst``). The commits after it add the top's repair split script and its target, the open
+clock spread row of ``signoff/pending``, the records of that run and documents, and change nothing that the
+layout or sign-off reads besides the pending row.
+
+What changed
+~~~~~~~~~~~~
+
+* The accumulator is one sum of the cleared base and the gated addend (70.0 cells a copy, was 94.1).
+* The lag product carries each term as its offset, and each delay line decodes the offset bits of its taps
+  once (34.9 cells a copy, was 73.1).
+* The row word loads on a clock of its own, gated by the take (77.5 cells a row, was 105).
+* The engine is synthesized with its modules kept apart (19,229 cells, was 27,108).
+* The engine outline is 703.34 x 541.28 um (was 641.92 um tall). The engine row stands 8.4 um south of
+  midway so that the top's met5 mesh clears every macro pin and halo end, and the inner channels are 219.94
+  and 236.74 um. The die is unchanged.
+* Extraction in the flow takes the kit's via resistance per cut.
+* The engine RTL is proved equal to that of release 1.0 from any power-up (``make prove-engine-release``,
+  in CI), and two changed copies are proved different.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+================================  ================================  ==========================================
+Target                            Required                          Measured
+================================  ================================  ==========================================
+Accumulator                       at most 65 cells, at 10 ns with   70.0 cells a copy, estimated slack +0.024
+                                  non-negative estimated slack      ns (missed; Engine by unit)
+Lag product                       at most 45 cells                  34.9 cells a copy
+Engine, synthesized               at most 20,000 cells              19,229 (sign-off goal)
+Design, placed                    at most 123,200 cells             112,946 (cell classes check)
+Equivalence with release 1.0      proved, and a changed copy fails  equivalent from any power-up; both
+                                                                    changed copies not equivalent
+Clock at ss_100C_1v60             10 ns, setup and hold met         engine +0.706 / +0.056 ns, top +0.330 /
+                                                                    +0.086 ns (sign-off)
+Flat timing, both levels          met in every mode                 setup +0.328 ns, hold +0.086 ns
+Clock spread, both levels         within 300 ps at ss               305 ps (missed; clock skew record)
+Engine utilization                58%                               57.2% of the core, routed
+Static IR drop                    1.5% a level                      engine 0.028%, top 0.106%
+Power                             reported                          engine 31.8 mW, top 274.5 mW
+Coverage and mutants              90% lines and branches; 85% and   top 99.4% / 99.0%, mutants 93.3%
+                                  70% of mutants                    and 100%; engine 100% / 100%, mutants
+                                                                    96.7% and 85% (each level's own bench)
+================================  ================================  ==========================================
+
+The rest of release 1.0's targets hold as its table gives them, from the same checks of this run (latencies,
+scan shift, BIST on the routed netlists, die and routing layers).
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/<level>.toml --release`` on the release build gave ``SIGNOFF PASS`` at both levels
+(``corr_engine``: 29 checks passed, ``abingdon_corr``: 31, the lock, the record of figures and the goals
+included; ``runs/release_1.1_corr_engine.txt`` and ``runs/release_1.1_abingdon_corr.txt``). The top's two
+survivors by its own bench are mutant 13 (header bit 18, proved equivalent) and mutant 8 (the BIST clear
+constant, which the BIST fault bench caught in the sign-off run of the same build). The engine's survivor is mutant 28 (the row
+clock enable stuck at 1, proved equivalent), and its three control mutants that the own bench misses show
+only in the first dump after a reset, where the engine's extra bench catches them (``runs/mutants.rst``). The
+row ``clock_skew`` of ``signoff/pending`` has a key of the project's own and is not a sign-off check, so
+the release bars do not see it.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* the clock reaches the top's flops, the bank clock pins and the engines' flops over 305 ps at ss, against
+  300 ps (``signoff/pending``);
+* the accumulator is 70.0 cells against the target of 65; the forms tried are in the specification's Engine
+  by unit;
+* the top's repair cells (8,266) are not reduced; their cause is the place stage's timing-driven repair pass,
+  and no floorplan or placement change tried gave a clean routed top with fewer (``runs/repair_split.rst``);
+* 67 of the 512 read-data nets of release 1.0 carried a repair buffer between the SRAM pin and its capture
+  flop, which the specification does not allow and sign-off does not check (``runs/repair_split.rst``);
+* each lag costs about 6,300 synthesized cells an engine, so the design is 1.8 to 2.0 times the requirements'
+  estimate at every lag count from 3 to 7 (the specification's Size by LAGS);
+* the items of release 1.0 below that are not closed here: the SRAM's typical-only timing view, scan in
+  shift only, mutant 13 counted by the mutants check though proved equivalent, and the engine's abstract 0.24
+  um beyond its outline at the north and south edges.
+
+
+Release 1.0
+-----------
 
 Release 1.0 is the hand-off of Abingdon-CORR to chip integration: the top level ``abingdon_corr`` with four
 placed copies of the hardened engine ``corr_engine`` and eight SRAM banks, signed off at both levels. Release
@@ -9,7 +98,7 @@ project's own. The commits after it add only the records of that run and documen
 and change nothing that the build reads.
 
 Contents
---------
+~~~~~~~~
 
 ``make views`` (which ``make signoff`` runs) writes the hand-off views of each level into
 ``build/<level>/views``. The integration notes describe each view, the engine's abstract and budgets, the
@@ -32,7 +121,7 @@ Interface                            ``doc/interface.rst``
 ===================================  ====================================================================
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The figures come from the ``make signoff`` run named above, recorded in ``runs/signoff.csv`` and the other
 records in ``runs/``. Figures through the SRAMs rest on the macro's typical-only timing view and are
@@ -85,7 +174,7 @@ Coverage and mutants                   90% lines and branches; 85% and 70%     t
 =====================================  ======================================  =====================================
 
 BIST in simulation
-------------------
+~~~~~~~~~~~~~~~~~~
 
 BIST passes on all eight banks in these runs:
 
@@ -103,7 +192,7 @@ Each bank is reported failed, with ``bist_done`` high and its ``bist_pass`` bit 
   ``make check-bist-netlist``.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/<level>.toml --release`` on the build of that run gave ``SIGNOFF PASS`` at both levels
 (``corr_engine``: 29 checks passed, ``abingdon_corr``: 31, the lock, the record of figures and the die area
@@ -112,7 +201,7 @@ top's mutants and 100% of its control mutants, and 100% and 95% for the engine. 
 ``runs/release.rst``. The DRC deck did not check metal density, as its note in the excerpts says.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout of the tag, or of a later commit that changes only records and documents, with
 ``$PDK_ROOT`` holding sky130A and the tools of ``tools/README.rst`` installed, and ``build`` empty or a link to
@@ -125,7 +214,7 @@ layout repeats exactly at a fixed thread count. The release was built with ``THR
 a different layout, which has not been signed off. ``make ci`` is the shorter test that runs on every change.
 
 Open items
-----------
+~~~~~~~~~~
 
 Each item below is also in the README. None of them is a sign-off miss, and ``signoff/pending`` is empty.
 
