@@ -126,12 +126,20 @@ Header bit  Field
 ==========  ======================================================================================
 
 ===========  =====================================================================================
-Trailer bit  Field
+Trailer bit  Field (release 1.3)
 ===========  =====================================================================================
 31:29        3'b110
-28:1         0
-0            overrun: at least one slot of this frame was zero-filled
+28:7         0
+6:1          number of zero-filled slots of this frame, the last slot included: 0 to ``8 LAGS + 1``
+0            overrun: at least one slot of this frame was zero-filled; equals "bits 6:1 not zero"
 ===========  =====================================================================================
+
+Bits 6:1 count every bank slot of the frame sent as 30 words of 0, and the last slot when it sends 16 words of
+0 in place of the IxQ words, whatever the cause: the bank's half reused, the IxQ registers reloaded, or BIST
+stopping the readout. A frame that loses only its IxQ words reads 1, a frame that BIST stops before its slot c
+(``0 < c < 8 LAGS``), with no slot before c zero-filled, reads ``8 LAGS + 1 - c``, and a frame with every slot zero-filled reads ``8 LAGS + 1``
+(25 at 3 lags, 57 at 7); the 6-bit field never saturates. A frame cut short by a reset has no trailer. Nothing
+else in any frame differs from release 1.2, which sends 0 in bits 28:1 and the same bit 0.
 
 A bank word is a 32-bit two's-complement sum, and it decodes as follows. Bank b holds stream ``b mod 2`` (0 is
 stream A) of engine ``k = b div 2``. Word w belongs to row ``w div (2 LAGS)`` of that stream, and so to
