@@ -671,4 +671,6 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/$(ENGINE) build/$(TOP) build/sram build/sim
+	rm -rf build/$(ENGINE) build/$(TOP) build/sram build/sim build/$(ECO)
+
+include eco/eco.mk
