@@ -622,7 +622,8 @@ CI_STEPS = check-tools lock check-map lint check-lag-product design-engine desig
            equiv-engine equiv-top equiv-layout-engine equiv-layout-top \
            check-floorplan check-floorplan-spoils early check-scan check-x check-latency check-bist-netlist \
            prove-header18 prove-header18-bad prove-engine-release \
-           prove-engine-release-bad prove-row-clock
+           prove-engine-release-bad prove-row-clock \
+           eco-src-bad bench-eco eco-layout signoff-eco-quick
 
 # The routed levels are held to sign-off's layout and timing checks that need no GDS: an illegal macro, an
 # unconnected supply, an unrouted net or a router violation, an unconstrained endpoint, a constraint that

@@ -29,7 +29,8 @@ eco-src:
 # A patch made for an older sequencer must not apply.
 eco-src-bad:
 	@mkdir -p $(ECO_DIR)/bad
-	@rm -rf $(ECO_DIR)/bad/rtl && cp -r rtl $(ECO_DIR)/bad/ && sed -i 's/trailer_overrun_q <= overrun_q | zero;/trailer_overrun_q <= overrun_q;/' $(ECO_DIR)/bad/rtl/readout_sequencer.sv
+	@rm -rf $(ECO_DIR)/bad/rtl && cp -r rtl $(ECO_DIR)/bad/ && sed -i "s/{3'b110, 28'd0, trailer_overrun_q}/{3'b110, 28'd1, trailer_overrun_q}/" $(ECO_DIR)/bad/rtl/readout_sequencer.sv
+	@grep -q "28'd1, trailer_overrun_q" $(ECO_DIR)/bad/rtl/readout_sequencer.sv
 	@! (cd $(ECO_DIR)/bad && patch -p1 --fuzz=0 --dry-run < $(CURDIR)/eco/readout_sequencer.patch) > $(ECO_DIR)/bad/patch.log 2>&1
 	@echo "the RTL patch does not apply to a sequencer that differs from release 1.2's"
 
