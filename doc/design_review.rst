@@ -329,3 +329,42 @@ case untested.
      - The check allows exactly the macro pin and its capture flop, and reports a diode as a finding of its
        own.
      - ``make check-floorplan`` and its spoils ``read-data-buffer`` and ``read-data-diode``.
+   * - DR-37
+     - medium
+     - The trailer's count of zero-filled slots would leave out the last slot: the trailer register is loaded
+       at the edge at which the last slot is taken, the same edge at which that slot's zero fill steps the
+       counter. A frame that loses only its IxQ words would read 0 with bit 0 set, and a model that writes its
+       count of bank slots into the trailer agrees with that fault.
+     - The trailer takes the counter plus the last slot's own zero fill, as the overrun flag takes
+       ``overrun_q | zero``. The model counts the bank slots zero-filled plus the last slot when it is.
+     - The ECO's testbench: exactly 1 for the IxQ-only loss, 25 - c for the BIST cut before slot c, 25 in the
+       ``zero_fill`` run; the fault ``last_slot_not_counted`` of the ECO's configuration.
+   * - DR-38
+     - high
+     - The ECO's testbench and model changes are patches applied to a copy, outside the locked files, and a
+       shared mistake of the RTL patch and the testbench patch would pass everything.
+     - The testbench and model patch was written from the specification's new text apart from the RTL patch
+       and committed before it. It adds checks and removes none, and the main tree's testbench and model stay
+       equal to the locked files.
+     - The commit order of ``eco/abingdon_corr_tb_model.patch`` and ``eco/readout_sequencer.patch``; against
+       release 1.2's RTL every run with zero fill fails on the trailer (backpressure, bist, zero_fill).
+   * - DR-39
+     - rejected
+     - A configuration named ``abingdon_corr_eco`` was thought unable to pass the lock, which was read as
+       requiring a locked limits file of that name.
+     - No change. ``signoff/abingdon_corr_eco.toml`` includes ``signoff/abingdon_corr.limits.toml`` unchanged
+       and keeps the ECO's own goals in its own file.
+     - ``signoff run signoff/abingdon_corr_eco.toml --only lock,design,bench`` passes its lock check.
+   * - DR-40
+     - high
+     - The cells-by-class check knows release 1.2's synthesized names, and gates copied from a flat
+       resynthesis reuse numbered names (``_12756_``) that other cells of the routed top already have.
+     - Every added gate and net takes the prefix ``eco13_``, and the new registers keep the patched
+       synthesis's names. The check is to count an ECO class of those, with its spoiled input still failing.
+     - The ECO stage (prefix); the ECO class of the cell classification is open, see the README.
+   * - DR-41
+     - low
+     - The mutants draw cannot be aimed at the new counter, and at 3 lags the count's bit 5 is never 1.
+     - The ECO's configuration lists three faults of the counter, each a patch of the RTL patch: the last slot
+       not counted, no clear at the frame's start, and a step at every slot taken.
+     - ``[[fault]]`` entries of ``signoff/abingdon_corr_eco.toml``, judged by the whole sign-off run.
