@@ -47,7 +47,7 @@ cells added                      --                      53 (12 registers, 40 ga
 cells removed                    --                      7 (listed in the configuration)
 cells moved                      --                      0
 fill cells taken out / added     --                      94 / 60
-existing nets routed again       --                      22
+existing nets routed again       --                      22 (sign-off's frozen check: 105 nets rerouted)
 new nets                         --                      53
 chain 27 length                  1,630                   1,642
 router and antenna violations    0 / 0                   0 / 0
@@ -58,10 +58,21 @@ worst new endpoint, setup        --                      +1.260 ns (``zero_count
 worst new endpoint, hold         --                      +0.169 ns (``zero_count_q[2]`` SCD)
 ===============================  ======================  ======================
 
+Frozen table
+------------
+
+``signoff run signoff/abingdon_corr_eco.toml --only frozen,goals`` on this build: ``frozen`` passed 7 of 7
+(ports, pins, pin order, outline, placement and clock tree unchanged, with the 7 removed cells and 12 new
+registers excepted), with the figures ``cells_added=53 cells_removed=7 cells_resized=0 cells_moved=0
+nets_rerouted=105``; the ECO's three goals passed, and the three goals of the top's limits had no figure in a
+run of those two checks alone. The router rerouted 105 nets against the 75 that the stage touched (22 existing
+and 53 new), so 30 neighbours were rerouted as well. The start is release 1.2's ``final.def``, because the
+sign-off command's database reader refused the flow's ``.odb`` (schema 0.139 against 0.129).
+
 Not run yet
 -----------
 
-The whole sign-off of ``signoff/abingdon_corr_eco.toml`` (frozen table and goals, the three counter faults,
+The whole sign-off of ``signoff/abingdon_corr_eco.toml`` (the three counter faults,
 timing in every mode, power, IR drop, DRC, LVS), the project's own checks on the ECO'd top, and the release
 bars have not been run. The equivalence of the ECO's routed netlist with the patched RTL (``make equiv-eco``)
 ended undecided after 7 min 27 s ("no relation between the registers was found"), so it is not proved.

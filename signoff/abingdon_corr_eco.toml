@@ -58,15 +58,15 @@ reason = "the scan chains are stitched in the layout, and the RTL ties the scan 
 # the clock tree, since the new registers join existing leaves and no tree cell changes.
 # Released: the netlist and the logic, which the functional change alters by design, and the base layers,
 # which take the new cells.
-# Fill is left out of the comparison (FILLER_*): the ECO takes out the fill cells under each new cell and fills
-# the gaps beside them again under the prefix FILLER_ECO_. The ECO stage itself fails if any cell of the start,
-# fill included, stands elsewhere or has another master, and it counts the fill taken out and put back. The
-# removed cells are the old cone of trailer bits 6:1, which the new gates replace, and the twelve new
-# registers are the clock tree's only new sinks.
+# Fill: the ECO takes out the fill cells under each new cell and fills the gaps beside them again under the
+# prefix FILLER_ECO_. The placement comparison leaves filler cells out by itself, so they need no entry here;
+# the ECO stage fails if any cell of the start, fill included, stands elsewhere or has another master, and it
+# counts the fill taken out and put back. The removed cells are the old cone of trailer bits 6:1, which the new
+# gates replace, and the twelve new registers are the clock tree's only new sinks.
 [frozen]
-start = "build/abingdon_corr/final.odb"
+start = "build/abingdon_corr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "_19211_", "_19214_", "_19216_", "remap10661", "remap10747", "remap10748", "rebuffer5678",
+except = ["_19211_", "_19214_", "_19216_", "remap10661", "remap10747", "remap10748", "rebuffer5678",
           "u_readout_sequencer.zero_count_q*", "u_readout_sequencer.trailer_count_q*"]
 reason = "the functional ECO adds cells on fill sites and removes only the changed cone; see the comments above"
 
