@@ -74,5 +74,17 @@ Not run yet
 
 The whole sign-off of ``signoff/abingdon_corr_eco.toml`` (the three counter faults,
 timing in every mode, power, IR drop, DRC, LVS), the project's own checks on the ECO'd top, and the release
-bars have not been run. The equivalence of the ECO's routed netlist with the patched RTL (``make equiv-eco``)
-ended undecided after 7 min 27 s ("no relation between the registers was found"), so it is not proved.
+bars have not been run.
+
+Known defect
+------------
+
+The equivalence of the ECO's routed netlist with the patched RTL (``make equiv-eco``) ended undecided twice
+(7 min 27 s, and 6 min 50 s with release 1.2's synthesis hints). The checker reported the next state of the 12
+new registers (``zero_count_q`` and ``trailer_count_q``) as differing points when the registers start free, and
+found no run from its start that separates the designs. A second run of the functional patch with four times
+the random vectors and other seeds took three different nets of the routed top for its cut points: ``net3159``
+in place of ``net5729`` for the reference nets ``_01449_`` and ``_07250_``, and ``net6214`` in place of
+``_11487_`` for ``_07419_``. The first run's random simulation therefore matched nets that are not equal, and
+the ECO as built is not shown to implement the patched RTL. The fix is to prove each cut point equal (or to cut
+only at registers) before the layout stage, then rebuild the ECO and prove it with ``make equiv-eco``.
