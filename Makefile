@@ -675,3 +675,4 @@ clean:
 	rm -rf build/$(ENGINE) build/$(TOP) build/sram build/sim build/$(ECO)
 
 include eco/eco.mk
+include eco/checks.mk

@@ -79,13 +79,17 @@ def mask_text(value):
     return f"{value:02x}" if isinstance(value, int) else value
 
 
-def bench_sources():
-    """packages that the top-level testbench and its model import, and the testbench files"""
-    with open(DESIGN) as handle:
+def bench_sources(design_path):
+    """packages that the top-level testbench and its model import, and the testbench files, as the design file
+    names them"""
+    with open(design_path) as handle:
         design = json.load(handle)
     packages = [os.path.join(ROOT, path) for path in design["files"] if path.endswith("_pkg.sv")]
     files = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
-    return design["bench"]["top"], packages + files
+    missing = [path for path in packages + files if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"bist_netlist: {relative(missing[0])}, which {relative(design_path)} names, is missing")
+    return design["bench"]["top"], packages + files, files
 
 
 def command_of(options, bench, plusargs):
@@ -96,7 +100,7 @@ def command_of(options, bench, plusargs):
     cells = [os.path.join(models, "primitives.v"), os.path.join(models, "sky130_fd_sc_hd.v")]
     netlists = [options.top_netlist, options.engine_netlist]
     if bench == "top":
-        top, sources = bench_sources()
+        top, sources, _ = bench_sources(options.design)
         files = cells + [SRAM_MODEL] + netlists + sources
     else:
         top, files = "bist_fault_tb", cells + [FAULT_MODEL] + netlists + [FAULT_BENCH]
@@ -200,6 +204,9 @@ def main():
     parser.add_argument("--cpus", type=int, default=4,
                         help="processors that all simulations share, since the simulator starts threads of its own")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks"))
+    parser.add_argument("--design", default=DESIGN,
+                        help="design file that names the top-level testbench, its model and the packages, such as "
+                             "an ECO's (default designs/abingdon_corr.json)")
     parser.add_argument("--record", help="record file (default runs/bist_netlist.txt, or bist_netlist_bad.txt)")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a simulation may take")
     parser.add_argument("--bad", action="store_true",
@@ -244,8 +251,7 @@ def main():
              f"engine netlist {relative(options.engine_netlist)}  sha256 {sha256(options.engine_netlist)}",
              f"SRAM model     {relative(SRAM_MODEL)}  sha256 {sha256(SRAM_MODEL)} (top testbench)",
              f"fault model    {relative(FAULT_MODEL)}  sha256 {sha256(FAULT_MODEL)} (fault testbench)"]
-    with open(DESIGN) as handle:
-        top_bench = [os.path.join(ROOT, path) for path in json.load(handle)["bench"]["files"]]
+    _, _, top_bench = bench_sources(options.design)
     lines += [f"testbench      {relative(path)}  sha256 {sha256(path)}" for path in top_bench + [FAULT_BENCH, MONITOR]]
     if change:
         lines.append(f"scratch change {change}")

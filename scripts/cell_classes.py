@@ -30,8 +30,18 @@ CLASSES = [
 ]
 APART = ("fill", "decap", "SRAM macros", "engine instances")
 
-# Sign-off counts every instance as a placed cell but fill, decap, taps and macros.
-SIGNOFF_PLACED = [name for name in CLASSES if name not in APART + ("taps",)]
+# The cells that a functional ECO adds to the routed top form a class of their own, which sign-off counts as
+# placed cells. The class exists only in an ECO run, so that the release record keeps its rows.
+ECO_CLASS = "ECO cells"
+ECO_CLASSES = CLASSES[:CLASSES.index("taps")] + [ECO_CLASS] + CLASSES[CLASSES.index("taps"):]
+
+
+def placed_classes(classes):
+    """the classes that sign-off counts as placed cells: all but fill, decap, taps and macros"""
+    return [name for name in classes if name not in APART + ("taps",)]
+
+
+SIGNOFF_PLACED = placed_classes(CLASSES)
 
 # Layout cells by the names that the flow's stages give them. Each is a buffer, inverter or delay cell, a clock
 # tree cell drives clock nets alone, and a port buffer reaches a port through buffers that the layout added.
@@ -161,7 +171,12 @@ def reaches_port(name, synthesized, layout):
     return False
 
 
-def classify(name, master, masters, synthesized, layout):
+def read_registers(path):
+    """instance names of the flops of a synthesized netlist"""
+    return {name for name, cell in read_netlist_names(path).items() if FLOP.fullmatch(cell)}
+
+
+def classify(name, master, masters, synthesized, layout, eco=None):
     """(class, rule) of one instance, or None"""
     if master not in masters:
         return None
@@ -180,6 +195,17 @@ def classify(name, master, masters, synthesized, layout):
         return "antenna diodes", "ANTENNA_*, LEF class CORE ANTENNACELL"
     if kind != "CORE":
         return None
+
+    # ECO registers take their names from the patched synthesis, and its gates one prefix, because a flat
+    # resynthesis numbers its gates afresh and those numbers are taken in the routed top.
+    if eco and name in eco["registers"]:
+        if FLOP.fullmatch(master):
+            return ECO_CLASS, "register new in the patched synthesis, flop master"
+        return None
+    if eco and name.startswith(eco["prefix"]):
+        if FLOP.fullmatch(master) or CLOCK_GATE.fullmatch(master):
+            return None
+        return ECO_CLASS, f"{eco['prefix']}*: gate of the ECO, any master but a flop or clock gate"
 
     if name in synthesized:
         if FLOP.fullmatch(master):
@@ -213,20 +239,20 @@ def classify(name, master, masters, synthesized, layout):
     return None
 
 
-def survey(level, build, masters, spoil):
-    def_path = os.path.join(build, level, "final.def")
+def survey(level, build, masters, spoil, classes, eco=None, label=None):
+    def_path = os.path.join(eco["build"] if eco else os.path.join(build, level), "final.def")
     netlist_path = os.path.join(build, level, "synth", f"{level}.v")
     layout = read_def(def_path)
     components = layout["components"]
     synthesized = read_netlist_names(netlist_path)
     if spoil:
         components["eco_patch1"] = "sky130_fd_sc_hd__buf_2"
-    counts = {name: 0 for name in CLASSES}
-    areas = {name: 0.0 for name in CLASSES}
+    counts = {name: 0 for name in classes}
+    areas = {name: 0.0 for name in classes}
     rules = {}
     unknown = []
     for name, master in components.items():
-        found = classify(name, master, masters, synthesized, layout)
+        found = classify(name, master, masters, synthesized, layout, eco)
         if found is None:
             unknown.append(f"{name} ({master})")
             continue
@@ -237,13 +263,14 @@ def survey(level, build, masters, spoil):
         rules.setdefault(kind, {}).setdefault(rule, 0)
         rules[kind][rule] += 1
     if unknown:
-        raise Miss(f"{level}: no rule classifies {len(unknown)} cells: " + ", ".join(unknown[:10]) +
+        raise Miss(f"{label or level}: no rule classifies {len(unknown)} cells: " + ", ".join(unknown[:10]) +
                    (" and more" if len(unknown) > 10 else ""))
     return {"def": shown(def_path), "netlist": shown(netlist_path), "counts": counts, "areas": areas,
             "rules": rules, "engines": sum(master == ENGINE for master in components.values()),
             "synthesized": sum(masters.get(cell, ("",))[0] != "BLOCK" for cell in synthesized.values()),
             "kept": sum(name in synthesized and masters[master][0] != "BLOCK"
-                        for name, master in components.items())}
+                        for name, master in components.items()),
+            "eco_registers": sum(name in eco["registers"] for name in components) if eco else 0}
 
 
 def pending_row(path):
@@ -257,7 +284,7 @@ def pending_row(path):
     return None
 
 
-def compare_signoff(level, result, path):
+def compare_signoff(level, result, path, placed_names=SIGNOFF_PLACED):
     """sign-off's placed count, cell area and utilization against the classes, as lines"""
     try:
         report = json.loads(read_text(path))
@@ -266,8 +293,8 @@ def compare_signoff(level, result, path):
     except (KeyError, TypeError, ValueError) as error:
         raise Miss(f"{level}: {shown(path)} lacks a placement figure ({error})")
     counts, areas = result["counts"], result["areas"]
-    placed = sum(counts[name] for name in SIGNOFF_PLACED)
-    area = sum(areas[name] for name in SIGNOFF_PLACED)
+    placed = sum(counts[name] for name in placed_names)
+    area = sum(areas[name] for name in placed_names)
     macros = areas["SRAM macros"] + areas["engine instances"]
     used = 100 * (area + areas["taps"] + macros) / figures["core_area_um2"]
     lines = [
@@ -281,7 +308,7 @@ def compare_signoff(level, result, path):
     return lines
 
 
-def table(results, engines):
+def table(results, engines, classes=CLASSES):
     engine, top = results[ENGINE]["counts"], results[TOP]["counts"]
     engine_area, top_area = results[ENGINE]["areas"], results[TOP]["areas"]
     rows = []
@@ -299,15 +326,16 @@ def table(results, engines):
         rows.append(f"{label:<18} {count_of(engine):>8} {area_of(engine_area):>10.1f} {count_of(top):>8} "
                     f"{area_of(top_area):>10.1f} {design}  {mark}".rstrip())
 
-    for name in CLASSES:
+    placed = placed_classes(classes)
+    for name in classes:
         line(name, lambda counts, name=name: counts[name], lambda areas, name=name: areas[name],
-             "yes" if name in SIGNOFF_PLACED else "no")
+             "yes" if name in placed else "no")
         if name == "taps":
             rows.append("-" * len(header))
-            line("placed (sign-off)", lambda counts: sum(counts[key] for key in SIGNOFF_PLACED),
-                 lambda areas: sum(areas[key] for key in SIGNOFF_PLACED))
-            line("with taps", lambda counts: sum(counts[key] for key in SIGNOFF_PLACED + ["taps"]),
-                 lambda areas: sum(areas[key] for key in SIGNOFF_PLACED + ["taps"]))
+            line("placed (sign-off)", lambda counts: sum(counts[key] for key in placed),
+                 lambda areas: sum(areas[key] for key in placed))
+            line("with taps", lambda counts: sum(counts[key] for key in placed + ["taps"]),
+                 lambda areas: sum(areas[key] for key in placed + ["taps"]))
             rows.append("-" * len(header))
     return rows
 
@@ -317,25 +345,49 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--signoff", default=None, help="sign-off's folder (default: BUILD/signoff)")
     parser.add_argument("--output", help="record file (default: print)")
-    parser.add_argument("--spoil", action="store_true", help="add a cell that no rule knows to the engine")
+    parser.add_argument("--spoil", nargs="?", const=ENGINE, choices=[ENGINE, TOP],
+                        help="add a cell that no rule knows to a level (default the engine)")
     parser.add_argument("--design-max", type=int, required=True,
                         help="most placed cells of the design, the top and its engines")
     parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"),
                         help="open items; the row PENDING_KEY lists a design over its size")
+    parser.add_argument("--eco", metavar="FOLDER",
+                        help="build folder of the ECO'd top (final.def, synth/TOP.v), classified in place of the top")
+    parser.add_argument("--eco-prefix", help="name prefix of the gates that the ECO adds")
+    parser.add_argument("--eco-signoff", metavar="FOLDER",
+                        help="sign-off's folder of the ECO'd top (default: SIGNOFF/NAME of the ECO folder)")
     options = parser.parse_args()
     build = options.build
     signoff = options.signoff or os.path.join(build, "signoff")
+    if options.eco and not options.eco_prefix:
+        parser.error("--eco needs --eco-prefix")
 
     platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "sky130hd", "lef")
     lefs = [os.path.join(platform, "sky130_fd_sc_hd.tlef"), os.path.join(platform, "sky130_fd_sc_hd_merged.lef"),
             os.path.join(build, "sram", f"{SRAM}.lef"), os.path.join(build, ENGINE, "views", f"{ENGINE}.lef")]
+    classes = ECO_CLASSES if options.eco else CLASSES
+    placed = placed_classes(classes)
+    reports = {ENGINE: os.path.join(signoff, ENGINE, "report.json"), TOP: os.path.join(signoff, TOP, "report.json")}
+    labels = {ENGINE: ENGINE, TOP: TOP}
+    eco = None
     try:
+        if options.eco:
+            name = os.path.basename(os.path.normpath(options.eco))
+            labels[TOP] = name
+            reports[TOP] = os.path.join(options.eco_signoff or os.path.join(signoff, name), "report.json")
+            patched = os.path.join(options.eco, "synth", f"{TOP}.v")
+            release = os.path.join(build, TOP, "synth", f"{TOP}.v")
+            eco = {"build": options.eco, "prefix": options.eco_prefix, "netlist": shown(patched),
+                   "registers": read_registers(patched) - read_registers(release)}
+            if not eco["registers"]:
+                raise Miss(f"{shown(patched)} has no register that {shown(release)} lacks")
         masters = read_lefs(lefs)
         results = {}
         checks = []
         for level in (ENGINE, TOP):
-            results[level] = survey(level, build, masters, options.spoil and level == ENGINE)
-            checks += compare_signoff(level, results[level], os.path.join(signoff, level, "report.json"))
+            results[level] = survey(level, build, masters, options.spoil == level, classes,
+                                    eco if level == TOP else None, labels[level])
+            checks += compare_signoff(labels[level], results[level], reports[level], placed)
         engines = results[TOP]["engines"]
         if not engines:
             raise Miss(f"{results[TOP]['def']} places no {ENGINE}")
@@ -346,26 +398,35 @@ def main():
     lines = [
         "Cells of the routed levels by class",
         "",
-        "Generated by make cell-classes (scripts/cell_classes.py); do not edit.",
+        f"Generated by make cell-classes{'-eco' if eco else ''} (scripts/cell_classes.py); do not edit.",
         f"Inputs: {results[ENGINE]['def']}, {results[TOP]['def']}, the synthesized netlists "
         f"{results[ENGINE]['netlist']} and {results[TOP]['netlist']}, and sign-off's reports "
-        f"{shown(os.path.join(signoff, ENGINE, 'report.json'))} and "
-        f"{shown(os.path.join(signoff, TOP, 'report.json'))}.",
+        f"{shown(reports[ENGINE])} and {shown(reports[TOP])}.",
+    ]
+    if eco:
+        lines += [f"The top is the ECO'd top {labels[TOP]}. Its ECO cells are the registers of the patched synthesis "
+                  f"{eco['netlist']} that {results[TOP]['netlist']} lacks, and the gates named {eco['prefix']}*."]
+    lines += [
         f"Areas are LEF outlines in um2. The design column is the top plus the {engines} engines that it places.",
         "",
     ]
-    lines += table(results, engines)
+    lines += table(results, engines, classes)
+    width = max(14, *(len(label) for label in labels.values()))
     lines += ["", "Rules, with the cells that each classified:", ""]
     for level in (ENGINE, TOP):
-        for name in CLASSES:
+        for name in classes:
             for rule, count in sorted(results[level]["rules"].get(name, {}).items()):
-                lines.append(f"{level:<14} {name:<16} {count:>7}  {rule}")
+                lines.append(f"{labels[level]:<{width}} {name:<16} {count:>7}  {rule}")
     lines += ["", "Synthesized cells, macros aside, and those of them that the routed level still holds:", ""]
     for level in (ENGINE, TOP):
-        lines.append(f"{level:<14} synthesized {results[level]['synthesized']}, routed {results[level]['kept']}")
+        lines.append(f"{labels[level]:<{width}} synthesized {results[level]['synthesized']}, "
+                     f"routed {results[level]['kept']}")
+    if eco:
+        lines.append(f"{labels[TOP]:<{width}} new registers of the patched synthesis {len(eco['registers'])}, "
+                     f"routed {results[TOP]['eco_registers']}")
     lines += ["", "Sign-off's figures against the classes:", ""] + checks
-    design = (engines * sum(results[ENGINE]["counts"][key] for key in SIGNOFF_PLACED)
-              + sum(results[TOP]["counts"][key] for key in SIGNOFF_PLACED))
+    design = (engines * sum(results[ENGINE]["counts"][key] for key in placed)
+              + sum(results[TOP]["counts"][key] for key in placed))
     lines += [f"design: placed cells as sign-off counts them, {engines} x engine + top = {design}"]
 
     # size target of the design, which stays open in the pending list while it is missed

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed and routed level and its flow settings to the floorplan, scan and read capture targets.
 
-usage: check_floorplan.py [--level LEVEL] [--build-dir DIR] [--spoil KIND]
+usage: check_floorplan.py [--level LEVEL] [--build-dir DIR] [--spoil KIND] [--placed-from DIR]
 
 LEVEL and BUILD_DIR may also come from the environment. With --spoil the design is damaged in memory before
 the checks, and the run passes only if the check that the damage concerns fails.
@@ -345,12 +345,7 @@ def check_top(report, design, sizes, settings, target):
     low, high = target["aspect"]
     report.check("die aspect", low <= width / height <= high, f"{width / height:.3f}, target {low} to {high}")
 
-    engines = sorted((box(design, sizes, name), name) for name, component in design["components"].items()
-                     if component["master"] == ENGINE)
-    banks = {}
-    for name, component in design["components"].items():
-        if component["master"] == SRAM:
-            banks[int(re.search(r"u_bank([0-7])", name).group(1))] = name
+    engines, banks = macros_of(design, sizes)
     report.check("macros", len(engines) == 4 and sorted(banks) == list(range(8)),
                  f"{len(engines)} engines and banks {sorted(banks)}")
     if len(engines) != 4 or sorted(banks) != list(range(8)):
@@ -378,6 +373,21 @@ def check_top(report, design, sizes, settings, target):
                  "between engines " + ", ".join(f"{channel:.2f}" for channel in channels) +
                  f" um, at most {target['channel_um']:.0f}")
 
+    check_keep_out(report, design, sizes, engines, banks)
+
+
+def macros_of(design, sizes):
+    """engines as sorted (box, name), and banks by index"""
+    engines = sorted((box(design, sizes, name), name) for name, component in design["components"].items()
+                     if component["master"] == ENGINE)
+    banks = {}
+    for name, component in design["components"].items():
+        if component["master"] == SRAM:
+            banks[int(re.search(r"u_bank([0-7])", name).group(1))] = name
+    return engines, banks
+
+
+def check_keep_out(report, design, sizes, engines, banks, where=""):
     gaps = []
     for row in ([0, 2, 4, 6], [1, 3, 5, 7]):
         for left, right in zip(row, row[1:]):
@@ -394,7 +404,7 @@ def check_top(report, design, sizes, settings, target):
             if cx1 > gx0 and cx0 < gx1 and cy1 > gy0 and cy0 < gy1:
                 intruders.append(name)
     report.check("keep-out", not intruders,
-                 f"{len(intruders)} cells in the bank gaps and engine channels" +
+                 f"{where}{len(intruders)} cells in the bank gaps and engine channels" +
                  (f", such as {intruders[0]}" if intruders else "") +
                  ", bank gaps " + ", ".join(f"{gap[2] - gap[0]:.2f}" for gap in gaps[:6]) + " um wide")
 
@@ -526,6 +536,9 @@ def main():
     parser.add_argument("--level", default=os.environ.get("LEVEL"))
     parser.add_argument("--build-dir", default=os.environ.get("BUILD_DIR"))
     parser.add_argument("--spoil", choices=sorted(SPOILS))
+    parser.add_argument("--placed-from", metavar="DIR",
+                        help="build folder whose place.def and scan.def stand for the level's placement, for a "
+                             "routed level that an ECO changed without placing it again")
     options = parser.parse_args()
     if options.level not in TARGETS or not options.build_dir:
         sys.exit(f"check_floorplan: give a level ({', '.join(TARGETS)}) and its build folder")
@@ -540,13 +553,15 @@ def main():
                                  f"{SRAM}.lef"))
         views = os.environ.get("ENGINE_VIEWS", os.path.join(os.path.dirname(os.path.abspath(build)), ENGINE, "views"))
         lefs.append(os.path.join(views, f"{ENGINE}.lef"))
-    inputs = ("place.def", "scan.def", "scan_chains.tsv", "final.def")
-    for path in lefs + [os.path.join(build, name) for name in inputs]:
+    placed_build = options.placed_from or build
+    inputs = [os.path.join(placed_build, name) for name in ("place.def", "scan.def")] + \
+        [os.path.join(build, name) for name in ("scan_chains.tsv", "final.def")]
+    for path in lefs + inputs:
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: {path} is missing")
     routed = read_def(os.path.join(build, "final.def"))
     sizes = read_sizes(lefs)
-    design = read_def(os.path.join(build, "place.def"))
+    design = read_def(os.path.join(placed_build, "place.def"))
     settings = read_settings(os.path.join(root, "flow", f"{options.level}.tcl"))
     chains = {}
     with open(os.path.join(build, "scan_chains.tsv")) as handle:
@@ -562,16 +577,30 @@ def main():
             sys.exit(f"check_floorplan: the spoil {options.spoil} needs the engine")
         spoil(options.spoil, routed if options.spoil in ROUTED_SPOILS else design, chains, sizes)
 
+    # An ECO adds cells, wires and chain links to the routed level alone, so the rules on what it may change read
+    # the routed DEF, and the rules on what it keeps read the placement that it started from.
+    changed = design
+    if options.placed_from:
+        changed = routed
+        print(f"note: placement from {os.path.join(placed_build, 'place.def')}, cells, wires and scan chains from "
+              f"{os.path.join(build, 'final.def')} and {os.path.join(build, 'scan_chains.tsv')}")
+
     report = Report()
     if options.level == ENGINE:
-        check_utilization(report, routed, sizes, read_def(os.path.join(build, "scan.def")), design, settings,
-                          target["utilization"], sizes[("SITE", "unithd")][1])
+        check_utilization(report, routed, sizes, read_def(os.path.join(placed_build, "scan.def")), design,
+                          settings, target["utilization"], sizes[("SITE", "unithd")][1])
     else:
         check_top(report, design, sizes, settings, target)
+        if options.placed_from:
+            engines, banks = macros_of(routed, sizes)
+            if len(engines) == 4 and sorted(banks) == list(range(8)):
+                check_keep_out(report, routed, sizes, engines, banks, "routed, ")
+            else:
+                report.check("keep-out", False, f"{len(engines)} engines and banks {sorted(banks)} in the routed DEF")
         check_read_data(report, routed)
     check_pins(report, design, target)
-    check_layers(report, design, settings, target["layers"])
-    check_scan(report, design, chains, target["chains"], settings)
+    check_layers(report, changed, settings, target["layers"])
+    check_scan(report, changed, chains, target["chains"], settings)
 
     failed = report.failed()
     if options.spoil:

@@ -40,7 +40,7 @@ def repository_path(path):
     return path
 
 
-def read_level(level, path):
+def read_level(level, path, name=None):
     """(figures, misses) of one level's report"""
     if not os.path.isfile(path):
         return None, [f"{level}: no sign-off report {repository_path(path)}"]
@@ -52,6 +52,9 @@ def read_level(level, path):
     misses = []
     if report.get("top") != level:
         misses.append(f"{level}: {repository_path(path)} is the report of '{report.get('top')}'")
+    if name and report.get("name") != name:
+        misses.append(f"{level}: {repository_path(path)} is the report of configuration '{report.get('name')}', "
+                      f"not '{name}'")
     figures = report.get("figures", {})
     values = {}
     for key in ("ir_drop_pct", "ir_drop_mv"):
@@ -62,6 +65,7 @@ def read_level(level, path):
             values[key] = float(value)
     check = report.get("checks", {}).get("ir", {})
     info = {"path": repository_path(path), "sha256": sha256(path), "verdict": report.get("verdict", "-"),
+            "name": report.get("name", "-"),
             "ir_check": check.get("status", "not run"),
             "rails": [f"{level} {item.get('name')}: {item.get('text')}" for item in check.get("items", [])]}
     info.update(values)
@@ -105,9 +109,12 @@ def main():
                         help="sign-off report of a level (default build/signoff/LEVEL/report.json for both levels)")
     parser.add_argument("--record", help="record file (default runs/ir_share.txt, with --bad in the build folder)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks2"))
+    parser.add_argument("--name", action="append", default=[], metavar="LEVEL=NAME",
+                        help="sign-off configuration whose report a level's must be, such as an ECO's own")
     parser.add_argument("--bad", choices=["over", "missing"],
-                        help="run on a scratch copy of the engine's report with its drop over the share, or "
+                        help="run on a scratch copy of one level's report with its drop over the share, or "
                              "without its mV figure, which the check must report")
+    parser.add_argument("--bad-level", choices=LEVELS, default=LEVELS[0], help="level that --bad damages")
     options = parser.parse_args()
 
     reports = {level: os.path.join(ROOT, "build", "signoff", level, "report.json") for level in LEVELS}
@@ -116,19 +123,26 @@ def main():
         if level not in LEVELS or not path:
             sys.exit(f"ir_share: --report takes LEVEL=PATH with LEVEL one of {', '.join(LEVELS)}, not '{value}'")
         reports[level] = os.path.abspath(path)
+    names = {}
+    for value in options.name:
+        level, _, name = value.partition("=")
+        if level not in LEVELS or not name:
+            sys.exit(f"ir_share: --name takes LEVEL=NAME with LEVEL one of {', '.join(LEVELS)}, not '{value}'")
+        names[level] = name
 
     damage = ""
     if options.bad:
-        scratch = os.path.join(os.path.abspath(options.build), "ir_share_bad", f"{LEVELS[0]}_report.json")
-        if not os.path.isfile(reports[LEVELS[0]]):
-            sys.exit(f"ir_share: the damaged run needs {repository_path(reports[LEVELS[0]])}")
-        damage = f"{LEVELS[0]} report copy with {spoil(reports[LEVELS[0]], options.bad, scratch)}"
-        reports[LEVELS[0]] = scratch
+        damaged = options.bad_level
+        scratch = os.path.join(os.path.abspath(options.build), "ir_share_bad", f"{damaged}_report.json")
+        if not os.path.isfile(reports[damaged]):
+            sys.exit(f"ir_share: the damaged run needs {repository_path(reports[damaged])}")
+        damage = f"{damaged} report copy with {spoil(reports[damaged], options.bad, scratch)}"
+        reports[damaged] = scratch
 
     misses = []
     levels = {}
     for level in LEVELS:
-        info, level_misses = read_level(level, reports[level])
+        info, level_misses = read_level(level, reports[level], names.get(level))
         misses += level_misses
         if info:
             levels[level] = info
@@ -151,8 +165,9 @@ def main():
     for level in LEVELS:
         info = levels.get(level)
         if info:
-            lines.append(f"report         {level} {info['path']}  sha256 {info['sha256']}  verdict {info['verdict']}, "
-                         f"ir check {info['ir_check']}")
+            configuration = f"configuration {info['name']}, " if level in names else ""
+            lines.append(f"report         {level} {info['path']}  sha256 {info['sha256']}  {configuration}"
+                         f"verdict {info['verdict']}, ir check {info['ir_check']}")
         else:
             lines.append(f"report         {level} {repository_path(reports[level])}  missing")
     lines += ["", "level,ir_drop_pct,ir_drop_mv,share_pct,supply_mv_from_figures"]

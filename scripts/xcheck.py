@@ -27,6 +27,14 @@ CONTROLS = ["fwd_valid", "rd_valid", "rd_last", "bist_done"] + [f"bist_pass[{ban
 DATA = [("fwd_flag", "fwd_valid"), ("fwd_data", "fwd_valid"), ("rd_data", "rd_valid")] \
     + [(f"u_engine{engine}.dump_a_data", f"u_engine{engine}.dump_a_valid") for engine in range(ENGINES)] \
     + [(f"u_engine{engine}.dump_b_data", f"u_engine{engine}.dump_b_valid") for engine in range(ENGINES)]
+TRACE_FIELDS = 20
+
+# The readout sequencer holds its zero-slot count and the trailer's copy of it from release 1.3 on. Where the
+# netlist has them, the testbench traces them through the macro named here, and they must be known after reset.
+TRAILER_COUNT = "u_readout_sequencer.trailer_count_q"
+REGISTERS = [("XCHECK_ZERO_COUNT", "u_readout_sequencer.zero_count_q", 6),
+             ("XCHECK_TRAILER_COUNT", TRAILER_COUNT, 6)]
+FLOP = re.compile(r"sky130_fd_sc_hd__s?e?df[a-z]*_\d+")
 
 
 def sha256(path):
@@ -70,14 +78,63 @@ def cut_engine_reset(netlist, scratch):
     return "the rst_n pin of u_engine0 is left open"
 
 
-def simulate(options, top_netlist, trace):
+def find_registers(netlist):
+    """{register: [instance of bit 0, bit 1, ...]} of the REGISTERS that the netlist holds"""
+    with open(netlist) as handle:
+        text = handle.read()
+    found = {}
+    for _, register, width in REGISTERS:
+        pattern = re.compile(r"^\s*(\S+)\s+\\(" + re.escape(register) + r"\[(\d+)\]\S*)\s*\(", re.M)
+        bits = {}
+        for match in pattern.finditer(text):
+            if not FLOP.fullmatch(match.group(1)):
+                sys.exit(f"xcheck: {match.group(2)} is a {match.group(1)}, not a flop")
+            bits.setdefault(int(match.group(3)), []).append(match.group(2))
+        if not bits:
+            continue
+        if sorted(bits) != list(range(width)) or any(len(names) != 1 for names in bits.values()):
+            sys.exit(f"xcheck: {repository_path(netlist)} holds bits {sorted(bits)} of {register}, "
+                     f"one flop each of 0 to {width - 1} expected")
+        found[register] = [bits[bit][0] for bit in range(width)]
+    return found
+
+
+def write_probes(registers, path):
+    """the testbench's macros that read the registers' flops, most significant bit first"""
+    lines = []
+    for macro, register, _ in REGISTERS:
+        if register in registers:
+            pins = ", ".join(f"dut.\\{name} .Q" for name in reversed(registers[register]))
+            lines.append(f"`define {macro} {{{pins}}}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def tie_register_input(netlist, name, scratch):
+    """Copy of the top netlist in which the D pin of one flop is tied to an unknown."""
+    with open(netlist) as handle:
+        text = handle.read()
+    found = re.search(r"^\s*\S+\s+\\" + re.escape(name) + r"\s", text, re.M)
+    if not found:
+        sys.exit(f"xcheck: no instance {name} in the netlist")
+    end = text.find(");", found.start())
+    body, count = re.subn(r"\.D\(\s*(\\\S+ |[^()]*?)\s*\)", ".D(1'bx)", text[found.start():end], count=1)
+    if count != 1:
+        sys.exit(f"xcheck: {name} has no D connection")
+    os.makedirs(os.path.dirname(scratch), exist_ok=True)
+    with open(scratch, "w") as handle:
+        handle.write(text[:found.start()] + body + text[end:])
+    return f"the D pin of {name} is tied to 1'bx"
+
+
+def simulate(options, top_netlist, trace, probes):
     command = shlex.split(options.simulator)
     if not command:
         sys.exit("xcheck: no simulator command (--simulator or SIM_CMD)")
     models = options.cell_models
     command += ["xcheck_tb", "-DFUNCTIONAL", f"-DUNIT_DELAY={options.unit_delay}",
                 os.path.join(models, "primitives.v"), os.path.join(models, "sky130_fd_sc_hd.v"),
-                SRAM_MODEL, top_netlist, options.engine_netlist, TESTBENCH,
+                SRAM_MODEL, top_netlist, options.engine_netlist] + probes + [TESTBENCH,
                 f"+cycles={options.cycles}", f"+reset_edges={RESET_EDGES}", f"+trace={trace}"]
     log_path = os.path.join(options.build, "xcheck_sim.log")
     with open(log_path, "w") as log:
@@ -95,19 +152,23 @@ def simulate(options, top_netlist, trace):
         sys.exit(f"xcheck: the simulation exited with {status} ({repository_path(log_path)})")
 
 
-def read_trace(path, cycles):
-    """per edge: rst_n, {control: bit}, {data: text}"""
+def read_trace(path, cycles, registers):
+    """per edge: rst_n, {control: bit}, {data: text}, {register: bits}"""
     rows = []
+    traced = [(register, width) for _, register, width in REGISTERS if register in registers]
     with open(path) as handle:
         for number, line in enumerate(handle):
             fields = line.split()
-            if len(fields) != 20 or int(fields[0]) != number or len(fields[6]) != 8 \
+            if len(fields) != TRACE_FIELDS + len(traced) or int(fields[0]) != number or len(fields[6]) != 8 \
                     or len(fields[7]) != ENGINES or len(fields[8]) != ENGINES:
                 sys.exit(f"xcheck: {repository_path(path)}:{number + 1}: cannot parse '{line.strip()}'")
             bits = fields[2:6] + list(reversed(fields[6])) + list(reversed(fields[7])) + list(reversed(fields[8]))
             controls = dict(zip(CONTROLS, bits))
             data = dict(zip([name for name, _ in DATA], fields[9:20]))
-            rows.append((fields[1], controls, data))
+            values = dict(zip([register for register, _ in traced], fields[TRACE_FIELDS:]))
+            if any(len(values[register]) != width for register, width in traced):
+                sys.exit(f"xcheck: {repository_path(path)}:{number + 1}: cannot parse '{line.strip()}'")
+            rows.append((fields[1], controls, data, values))
     if len(rows) != cycles:
         sys.exit(f"xcheck: {repository_path(path)} holds {len(rows)} edges, {cycles} expected")
     return rows
@@ -130,28 +191,45 @@ def main():
     parser.add_argument("--source", action="append", default=[],
                         help="a file the netlists were written from (a DEF), for the record; may repeat")
     parser.add_argument("--timeout", type=int, default=300, help="seconds the simulation may take")
-    parser.add_argument("--bad", action="store_true",
-                        help="leave the reset of engine 0 open in a scratch copy, which the check must find")
+    parser.add_argument("--bad", nargs="?", const="engine-reset", choices=["engine-reset", "trailer-count"],
+                        help="in a scratch copy, leave the reset of engine 0 open (default), or tie the D pin of "
+                             "trailer count bit 0 to an unknown; the check must find either")
+    parser.add_argument("--require-registers", action="store_true",
+                        help="fail unless the top netlist holds the zero-slot and trailer count registers")
     options = parser.parse_args()
     os.makedirs(options.build, exist_ok=True)
     global record
     record = options.record or os.path.join(ROOT, "runs", "xcheck_bad.txt" if options.bad else "xcheck.txt")
 
+    registers = find_registers(options.top_netlist)
+    missing = [register for _, register, _ in REGISTERS if register not in registers]
+    if options.require_registers and missing:
+        sys.exit(f"xcheck: {repository_path(options.top_netlist)} has no {', '.join(missing)}")
+    probes = []
+    if registers:
+        probes = [os.path.join(options.build, "xcheck_probes.sv")]
+        write_probes(registers, probes[0])
+
     top_netlist = options.top_netlist
     change = ""
-    if options.bad:
+    if options.bad == "engine-reset":
         top_netlist = os.path.join(options.build, "xcheck_bad", "abingdon_corr.v")
         change = cut_engine_reset(options.top_netlist, top_netlist)
+    elif options.bad == "trailer-count":
+        if TRAILER_COUNT not in registers:
+            sys.exit(f"xcheck: the damaged run needs {TRAILER_COUNT} in {repository_path(options.top_netlist)}")
+        top_netlist = os.path.join(options.build, "xcheck_bad", "abingdon_corr.v")
+        change = tie_register_input(options.top_netlist, registers[TRAILER_COUNT][0], top_netlist)
 
     trace = os.path.join(options.build, "xcheck_trace.txt")
     if os.path.exists(trace):
         os.remove(trace)
-    simulate(options, top_netlist, trace)
-    rows = read_trace(trace, options.cycles)
+    simulate(options, top_netlist, trace, probes)
+    rows = read_trace(trace, options.cycles, registers)
 
     # known from the last reset edge on
     errors = []
-    low = [edge for edge, (rst_n, _, _) in enumerate(rows) if rst_n != "1"]
+    low = [edge for edge, (rst_n, _, _, _) in enumerate(rows) if rst_n != "1"]
     if low != list(range(RESET_EDGES)):
         errors.append(f"rst_n was sampled low at edges {low}, {list(range(RESET_EDGES))} expected")
     last_reset = RESET_EDGES - 1
@@ -165,7 +243,7 @@ def main():
 
     table = []
     for name in CONTROLS:
-        values = [controls[name] for _, controls, _ in after]
+        values = [controls[name] for _, controls, _, _ in after]
         unknown_edges = [index for index, value in enumerate(values) if value not in ("0", "1")]
         known_from = unknown_edges[-1] + 1 if unknown_edges else 0
         first = "never" if known_from == len(values) else str(known_from + last_reset - offset)
@@ -178,11 +256,26 @@ def main():
     # data may be unknown only while its valid is low
     data_table = []
     for name, valid in DATA:
-        offered = [data[name] for _, controls, data in after if controls[valid] == "1"]
+        offered = [data[name] for _, controls, data, _ in after if controls[valid] == "1"]
         bad = sum(1 for value in offered if unknown(value))
         if bad:
             errors.append(f"{name}: unknown at {bad} of {len(offered)} edges with {valid} high")
         data_table.append((name, valid, len(offered), bad))
+
+    # zero-slot and trailer counts
+    register_table = []
+    for _, register, width in REGISTERS:
+        if register not in registers:
+            continue
+        values = [traced[register] for _, _, _, traced in after]
+        unknown_edges = [index for index, value in enumerate(values) if unknown(value)]
+        known_from = unknown_edges[-1] + 1 if unknown_edges else 0
+        first = "never" if known_from == len(values) else str(known_from + last_reset - offset)
+        nonzero = sum(1 for value in values if not unknown(value) and int(value, 2) != 0)
+        if unknown_edges:
+            errors.append(f"{register}: unknown at {len(unknown_edges)} of {len(values)} edges after the reset, "
+                          f"first at T = {unknown_edges[0] + last_reset - offset}")
+        register_table.append((register, width, first, len(unknown_edges), nonzero))
 
     status = "PASS" if not errors else "FAIL"
     lines = [f"four-state reset check {status}",
@@ -201,6 +294,9 @@ def main():
     lines += [",".join(str(field) for field in row) for row in table]
     lines += ["", "data,valid,edges_with_valid_high,unknown_edges_with_valid_high"]
     lines += [",".join(str(field) for field in row) for row in data_table]
+    if register_table:
+        lines += ["", "register,bits,known_from_T,unknown_edges,nonzero_edges"]
+        lines += [",".join(str(field) for field in row) for row in register_table]
     if errors:
         lines += [""] + errors
     os.makedirs(os.path.dirname(os.path.abspath(record)), exist_ok=True)

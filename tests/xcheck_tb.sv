@@ -60,6 +60,16 @@ module xcheck_tb;
   assign dump_b_data[2] = dut.u_engine2.dump_b_data;
   assign dump_b_data[3] = dut.u_engine3.dump_b_data;
 
+  // zero-slot and trailer counts of the readout sequencer, where the netlist has them
+`ifdef XCHECK_ZERO_COUNT
+  logic [5:0] zero_count;
+  assign zero_count = `XCHECK_ZERO_COUNT;
+`endif
+`ifdef XCHECK_TRAILER_COUNT
+  logic [5:0] trailer_count;
+  assign trailer_count = `XCHECK_TRAILER_COUNT;
+`endif
+
   real half_period;
   int cycles;
   int reset_edges;
@@ -101,10 +111,17 @@ module xcheck_tb;
     // Line n holds rst_n as sampled at edge n and the outputs after edge n.
     for (int edge_index = 0; edge_index < cycles; edge_index++) begin
       @(negedge clk);
-      $fwrite(trace, "%0d %b %b %b %b %b %b %b %b %b %h %h %h %h %h %h %h %h %h %h\n", edge_index, rst_n,
+      $fwrite(trace, "%0d %b %b %b %b %b %b %b %b %b %h %h %h %h %h %h %h %h %h %h", edge_index, rst_n,
               fwd_valid, rd_valid, rd_last, bist_done, bist_pass, dump_a_valid, dump_b_valid,
               fwd_flag, fwd_data, rd_data, dump_a_data[0], dump_a_data[1], dump_a_data[2], dump_a_data[3],
               dump_b_data[0], dump_b_data[1], dump_b_data[2], dump_b_data[3]);
+`ifdef XCHECK_ZERO_COUNT
+      $fwrite(trace, " %b", zero_count);
+`endif
+`ifdef XCHECK_TRAILER_COUNT
+      $fwrite(trace, " %b", trailer_count);
+`endif
+      $fwrite(trace, "\n");
       if (edge_index + 1 >= reset_edges) rst_n = 1'b1;
     end
     $fclose(trace);
