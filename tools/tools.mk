@@ -73,6 +73,8 @@ endef
 
 # the checker's verdict on two designs that differ, which the damaged-input checks look for
 EQUIV_DIFFERENT = NOT-EQUIVALENT (exit 1)
+# the checker's diagnosis line that names a gate whose change can mend the difference
+EQUIV_SUSPECT = diagnosis: suspect:
 
 # commands that the steps above need on PATH
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
