@@ -306,6 +306,107 @@ def compile_cached(text):
     return FUNCTIONS[text]
 
 
+# exact comparison of two nets, one of each netlist, over every value of the sources that they read
+
+# A cut point is taken only when the two nets agree for every value of their sources (registers, macro outputs
+# and input ports, matched by name), enumerated in full; nets that read more sources than this are not cut.
+EXACT_SOURCES = 20
+
+
+def support(circuit, net, limit):
+    """source keys in the cone of a net, or None when there are more than limit"""
+    keys = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        top = circuit.netlist.resolve(stack.pop())
+        if top in seen or top.startswith("1'b"):
+            continue
+        seen.add(top)
+        if top not in circuit.driver:
+            if circuit.netlist.ports.get(top) == "input" and "port:" + top not in circuit.held:
+                keys.add("port:" + top)
+            continue
+        name, pin_key = circuit.driver[top]
+        if circuit.is_source(name):
+            keys.add(f"{name}/{pin_key}")
+        else:
+            master, pins = circuit.netlist.instances[name]
+            names, _ = compile_cached(circuit.cells[master]["outputs"][pin_key][1])
+            stack.extend(pins[pin][0] for pin in (names or []) if pins.get(pin))
+        if len(keys) > limit:
+            return None
+    return keys
+
+
+def evaluate(circuit, net, patterns, mask):
+    """value of a net with each source key given a pattern (held ports at their value, undriven nets 0)"""
+    memo = {}
+    stack = [circuit.netlist.resolve(net)]
+    while stack:
+        top = stack[-1]
+        if top in memo:
+            stack.pop()
+            continue
+        if top == "1'b0" or top == "1'b1":
+            memo[top] = mask if top == "1'b1" else 0
+            stack.pop()
+            continue
+        if top not in circuit.driver:
+            key = "port:" + top
+            if key in circuit.held:
+                memo[top] = mask if circuit.held[key] else 0
+            elif circuit.netlist.ports.get(top) == "input":
+                memo[top] = patterns[key]
+            else:
+                memo[top] = 0
+            stack.pop()
+            continue
+        name, pin_key = circuit.driver[top]
+        if circuit.is_source(name):
+            memo[top] = patterns[f"{name}/{pin_key}"]
+            stack.pop()
+            continue
+        master, pins = circuit.netlist.instances[name]
+        names, function = compile_cached(circuit.cells[master]["outputs"][pin_key][1])
+        inputs = [circuit.netlist.resolve(pins[pin][0]) if pins.get(pin) else "1'b0" for pin in (names or [])]
+        waiting = [item for item in inputs if item not in memo]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        if names is None:
+            memo[top] = mask if function else 0
+        else:
+            memo[top] = function(*[memo[item] for item in inputs]) & mask
+        stack.pop()
+    return memo[circuit.netlist.resolve(net)]
+
+
+def equal_in_full(left, left_net, right, right_net, limit=EXACT_SOURCES):
+    """'equal' when the nets agree for every value of their sources, 'differ' when they part for some value,
+    'wide' when they read more than limit sources between them"""
+    keys_left = support(left, left_net, limit)
+    keys_right = support(right, right_net, limit) if keys_left is not None else None
+    if keys_right is None:
+        return "wide"
+    keys = sorted(keys_left | keys_right)
+    if len(keys) > limit:
+        return "wide"
+    size = 1 << len(keys)
+    mask = (1 << size) - 1
+    patterns = {}
+    for index, key in enumerate(keys):
+        # row r of the table gives source number index the value of bit index of r
+        half = 1 << index
+        pattern = ((1 << half) - 1) << half
+        width = 2 * half
+        while width < size:
+            pattern |= pattern << width
+            width *= 2
+        patterns[key] = pattern & mask
+    return "equal" if evaluate(left, left_net, patterns, mask) == evaluate(right, right_net, patterns, mask) else "differ"
+
+
 # layout places, for the choice between equal nets
 
 def read_places(path):
@@ -321,21 +422,83 @@ def read_places(path):
     return places
 
 
+SELF_TEST = """
+module pair (a, y_and, y_nor, y_wide);
+  input [20:0] a;
+  output y_and, y_nor, y_wide;
+  wire [9:0] p;
+  wire [4:0] q;
+  sky130_fd_sc_hd__and2b_1 g0 (.A_N(a[1]), .B(a[0]), .X(p[0]));
+  sky130_fd_sc_hd__and2b_1 g1 (.A_N(a[3]), .B(a[2]), .X(p[1]));
+  sky130_fd_sc_hd__and2b_1 g2 (.A_N(a[5]), .B(a[4]), .X(p[2]));
+  sky130_fd_sc_hd__and2b_1 g3 (.A_N(a[7]), .B(a[6]), .X(p[3]));
+  sky130_fd_sc_hd__and2b_1 g4 (.A_N(a[9]), .B(a[8]), .X(p[4]));
+  sky130_fd_sc_hd__and2b_1 g5 (.A_N(a[11]), .B(a[10]), .X(p[5]));
+  sky130_fd_sc_hd__and2b_1 g6 (.A_N(a[13]), .B(a[12]), .X(p[6]));
+  sky130_fd_sc_hd__and2b_1 g7 (.A_N(a[15]), .B(a[14]), .X(p[7]));
+  sky130_fd_sc_hd__and2b_1 g8 (.A_N(a[17]), .B(a[16]), .X(p[8]));
+  sky130_fd_sc_hd__and2b_1 g9 (.A_N(a[19]), .B(a[18]), .X(p[9]));
+  sky130_fd_sc_hd__and4_1 h0 (.A(p[0]), .B(p[1]), .C(p[2]), .D(p[3]), .X(q[0]));
+  sky130_fd_sc_hd__and4_1 h1 (.A(p[4]), .B(p[5]), .C(p[6]), .D(p[7]), .X(q[1]));
+  sky130_fd_sc_hd__and3_1 h2 (.A(p[8]), .B(p[9]), .C(q[0]), .X(q[2]));
+  sky130_fd_sc_hd__and2_1 h3 (.A(q[1]), .B(q[2]), .X(y_and));
+  sky130_fd_sc_hd__nand2_1 h4 (.A(q[1]), .B(q[2]), .Y(q[3]));
+  sky130_fd_sc_hd__inv_1 h5 (.A(q[3]), .Y(y_nor));
+  sky130_fd_sc_hd__and2_1 h6 (.A(y_and), .B(a[20]), .X(y_wide));
+endmodule
+"""
+
+
+def self_test(lib):
+    """The exact comparison on nets whose random signatures agree: a product of 20 sources against 0 must
+    differ, its rewritten form must be equal, and a product of 21 sources must be refused as too wide."""
+    import tempfile
+    cells = {}
+    for path in lib:
+        read_liberty(path, cells)
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "pair.v")
+        with open(path, "w") as handle:
+            handle.write(SELF_TEST)
+        circuit = Circuit(Netlist(path), cells, {})
+    results = {
+        "y_and against 0": (circuit.value("y_and") == 0, equal_in_full(circuit, "y_and", circuit, "1'b0"), "differ"),
+        "y_and against y_nor": (circuit.value("y_and") == circuit.value("y_nor"),
+                                equal_in_full(circuit, "y_and", circuit, "y_nor"), "equal"),
+        "y_wide against 0": (circuit.value("y_wide") == 0, equal_in_full(circuit, "y_wide", circuit, "1'b0"), "wide"),
+    }
+    failed = 0
+    for name, (signatures_agree, verdict, expected) in results.items():
+        print(f"functional_patch self-test: {name}: random signatures "
+              f"{'agree' if signatures_agree else 'part'}, exact comparison: {verdict} (expected {expected})")
+        failed += verdict != expected
+    if failed:
+        fail(f"self-test: {failed} of {len(results)} comparisons wrong")
+    print(f"functional_patch self-test: {len(results)} of {len(results)} comparisons as expected")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--reference", required=True, help="synthesized netlist of the changed RTL")
-    parser.add_argument("--routed", required=True, help="routed netlist of the frozen layout")
-    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the frozen layout")
+    parser.add_argument("--self-test", action="store_true", help="check the exact comparison on a small pair")
+    parser.add_argument("--reference", help="synthesized netlist of the changed RTL")
+    parser.add_argument("--routed", help="routed netlist of the frozen layout")
+    parser.add_argument("--def", dest="def_file", help="routed DEF of the frozen layout")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE")
     parser.add_argument("--keep-net", action="append", default=[], metavar="PATTERN",
                         help="nets of the routed layout that no new cell may load (regular expression)")
     parser.add_argument("--scan-output", action="append", default=[], metavar="PORT",
                         help="output ports that the layout's scan chains drive, left out of the comparison")
-    parser.add_argument("--prefix", required=True, help="name prefix of the added gates and nets")
-    parser.add_argument("--plan", required=True, help="Tcl plan for the layout stage")
-    parser.add_argument("--cells", required=True, help="list of the cells to add and remove")
+    parser.add_argument("--prefix", help="name prefix of the added gates and nets")
+    parser.add_argument("--plan", help="Tcl plan for the layout stage")
+    parser.add_argument("--cells", help="list of the cells to add and remove")
     options = parser.parse_args()
+    if options.self_test:
+        self_test(options.lib)
+        return
+    for name in ("reference", "routed", "def_file", "prefix", "plan", "cells"):
+        if getattr(options, name) is None:
+            fail(f"--{name.replace('_file', '')} is required")
 
     cells = {}
     for path in options.lib:
@@ -409,15 +572,15 @@ def main():
                 continue
             x, y = places[name]
             distance = abs(x - centre[0]) + abs(y - centre[1])
-            signature = old_side.value(net)
-            best = by_signature.get(signature)
-            if best is None or distance < best[0]:
-                by_signature[signature] = (distance, net)
+            by_signature.setdefault(old_side.value(net), []).append((distance, net))
+    for candidates in by_signature.values():
+        candidates.sort()
 
     # cone of each net to add, cut where the layout already has the same signal
     new_cells = {}
     new_nets = {}
     taps = {}
+    refused = []
 
     def plain(net):
         return net.replace("\\", "")
@@ -435,9 +598,13 @@ def main():
         signature = new_side.value(net)
         ones = bin(signature).count("1")
         if RARE <= ones <= WIDTH - RARE and signature in by_signature:
-            taps[net] = by_signature[signature][1]
-            new_nets[net] = taps[net]
-            return taps[net]
+            for _, candidate in by_signature[signature]:
+                verdict = equal_in_full(new_side, net, old_side, candidate)
+                if verdict == "equal":
+                    taps[net] = candidate
+                    new_nets[net] = candidate
+                    return candidate
+                refused.append((net, candidate, verdict))
         if driver is None:
             fail(f"reference net {net} has no driver and no match in the layout")
         name, pin_key = driver
@@ -535,6 +702,9 @@ def main():
         handle.write(f"estimate            {len(flops) + len(new_cells)}\n")
         handle.write(f"registers changed   {len(changed)}\n")
         handle.write(f"nets tapped         {len(set(taps.values()))}\n")
+        handle.write(f"cut points refused  {len(refused)}: "
+                     f"{sum(verdict == 'differ' for _, _, verdict in refused)} differ, "
+                     f"{sum(verdict == 'wide' for _, _, verdict in refused)} read over {EXACT_SOURCES} sources\n")
         handle.write(f"cells removed       {len(removed)}\n\n")
         handle.write("kind      name                                                  master                      from\n")
         for name, (master, d, q) in flops.items():
@@ -547,6 +717,8 @@ def main():
             handle.write(f"removed   {name:52}  {routed.instances[name][0]:26}  cone of the changed D pins\n")
         for net, old in sorted(taps.items()):
             handle.write(f"tap       {plain(old):52}  {'':26}  {plain(net)}\n")
+        for net, old, verdict in refused:
+            handle.write(f"refused   {plain(old):52}  {verdict:26}  {plain(net)}\n")
     print(f"functional_patch: {len(flops)} registers and {len(new_cells)} gates to add, {len(changed)} registers "
           f"changed, {len(removed)} cells removed, {len(set(taps.values()))} nets of the layout tapped")
 

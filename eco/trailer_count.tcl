@@ -284,6 +284,31 @@ proc place_on_fill {inst point} {
     return $cost
 }
 
+# gives the sites of a placed new cell back as a run without fill, joined to the runs beside it
+proc free_place {inst} {
+    global runs
+    lassign [$inst getLocation] x y
+    set end [expr {$x + [[$inst getMaster] getWidth]}]
+    set start $x
+    set fills {}
+    set kept {}
+    foreach run [dict get $runs $y] {
+        lassign $run run_start run_end run_fills
+        if {$run_end == $start} {
+            set start $run_start
+            set fills [concat $run_fills $fills]
+        } elseif {$run_start == $end} {
+            set end $run_end
+            set fills [concat $fills $run_fills]
+        } else {
+            lappend kept $run
+        }
+    }
+    lappend kept [list $start $end $fills]
+    dict set runs $y [lsort -integer -index 0 $kept]
+    $inst setPlacementStatus NONE
+}
+
 # registers first, then each gate by the places of what it connects to
 set placed {}
 foreach inst [concat $registers [lrange $added 0 end-[llength $registers]]] {
@@ -444,15 +469,55 @@ set violations [route_nets [dict keys $touched]]
 # repair of the new and changed nets
 # An existing net that the new cells overload keeps its old loads, and a buffer takes the new ones.
 set buffers 0
+set resized {}
 set overloaded [overloaded_nets]
 if {[llength $overloaded] > 0} {
     global_route -start_incremental
     set again {}
     foreach name $overloaded {
-        if {![dict exists $touched $name] || ![dict exists $old_nets $name]} {
+        if {![dict exists $touched $name]} {
             error "net $name breaks its slew or load limit, and the ECO has no repair for it"
         }
         set net [$block findNet $name]
+        if {![dict exists $old_nets $name]} {
+            # a new net: its new driver takes the next drive strength of its kind, placed again near its
+            # connections, and every net of the driver is routed again
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || [lsearch -exact $added $driver] < 0} {
+                error "net $name breaks its slew or load limit, and no new cell drives it"
+            }
+            set master [[$driver getMaster] getName]
+            if {![regexp {^(.*)_(\d+)$} $master -> kind size]} {
+                error "net $name: no drive strength in the name of $master"
+            }
+            set stronger ""
+            foreach step {1 2 4 8 12 16} {
+                if {$step > $size && $stronger eq "" && [$db findMaster ${kind}_$step] ne "NULL"} {
+                    set stronger ${kind}_$step
+                }
+            }
+            if {$stronger eq ""} {
+                error "net $name breaks its slew or load limit, and $master has no stronger kind"
+            }
+            set point [centre $driver]
+            free_place $driver
+            $driver swapMaster [$db findMaster $stronger]
+            place_on_fill $driver $point
+            puts "repair: [$driver getName] from $master to $stronger for net $name"
+            lappend resized [$driver getName]
+            foreach iterm [$driver getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+                    dict set touched [[$iterm getNet] getName] 1
+                    lappend again [[$iterm getNet] getName]
+                }
+            }
+            continue
+        }
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] && [lsearch -exact $added [$iterm getInst]] >= 0} {
@@ -525,6 +590,10 @@ read_spef -corner fast $build_dir/final_fast.spef
 
 set summary [open $report_dir/eco_function.txt w]
 puts $summary "cells added          [llength $added] ([llength $registers] registers, [expr {[llength $added] - [llength $registers]}] gates, of which $buffers buffers)"
+puts $summary "new gates resized    [llength $resized]"
+foreach name $resized {
+    puts $summary "  $name [[[find_inst $name] getMaster] getName]"
+}
 puts $summary "cells removed        [expr {[llength $removed] / 2}]"
 foreach {name master} $removed {
     puts $summary "  $name $master"

@@ -71,7 +71,7 @@ except = ["_19211_", "_19214_", "_19216_", "remap10661", "remap10747", "remap107
 reason = "the functional ECO adds cells on fill sites and removes only the changed cone; see the comments above"
 
 # the ECO's own targets: no cell moved, no start cell removed beyond the seven cells of the changed cone, and
-# at most twice the 52 cells of the ECO's own list (runs/eco_1.3_cells.txt) added
+# at most twice the 93 cells of the ECO's own list (runs/eco_1.3_cells.txt) added
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -82,7 +82,7 @@ max = 7
 
 [[goal]]
 figure = "cells_added"
-max = 104
+max = 186
 
 # Faults of the counter, each in the RTL patch, each of which the patched bench must catch.
 [[fault]]
