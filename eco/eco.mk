@@ -12,7 +12,7 @@ ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_START = build/$(TOP)
 
 .PHONY: eco-src eco-synth eco-plan eco-layout eco-gds eco-views eco bench-eco equiv-eco signoff-eco signoff-eco-quick \
-        eco-src-bad eco-cells
+        eco-src-bad eco-cells eco-plan-selftest equiv-eco-bad
 
 # patched copy
 # Each patch must apply exactly, without offset or fuzz, or the copy is not made.
@@ -47,7 +47,9 @@ eco-synth: eco-src views-engine
 	@cat $(ECO_DIR)/synth/report.txt
 
 # The cells to add are the reference's cones of the new and changed registers, cut wherever release 1.2's
-# routed netlist already has the same signal. The list is the ECO's own estimate.
+# routed netlist already has the same signal: a net of the layout is a candidate when its random signature
+# equals the reference net's, and is taken only when the two agree for every value of the registers, macro
+# outputs and inputs that they read (20 at most), enumerated in full. The list is the ECO's own estimate.
 ECO_PLAN_INPUTS = eco/functional_patch.py $(ECO_DIR)/synth/$(TOP).v $(ECO_START)/final.v $(ECO_START)/final.def
 
 eco-plan: eco-synth route-top
@@ -56,6 +58,11 @@ eco-plan: eco-synth route-top
 	    --def $(ECO_START)/final.def --lib $(SLOW_LIB) --lib $(SRAM_LIB) --lib $(ENGINE_LIB) --hold scan_en=0 \
 	    --scan-output scan_out --prefix $(ECO_PREFIX) --plan $(ECO_DIR)/eco_plan.tcl --cells $(ECO_DIR)/eco_cells.txt
 	@head -n 7 $(ECO_DIR)/eco_cells.txt
+
+# The exact comparison that decides each cut point, on a small pair whose random signatures agree: a product of
+# 20 sources against 0 must differ, its rewritten form must be equal, and a product of 21 sources is too wide.
+eco-plan-selftest:
+	$(PYTHON) eco/functional_patch.py --self-test --lib $(SLOW_LIB)
 
 # the committed cell list is the one that the plan writes
 eco-cells: eco-plan
@@ -122,6 +129,21 @@ equiv-eco: eco-layout
 	$(PYTHON) tools/hooks/equiv_layout.py --level $(TOP) --netlist $(CHECKS2_DIR)/$(ECO)_layout.v --rtl $(ECO_RTL) \
 	  --lib $(SRAM_KIT_LIB) --blackbox $(ENGINE) --hints $(ECO_DIR)/synth/stages --work $(CHECKS2_DIR)/equiv_$(ECO) \
 	  --threads $(THREADS)
+
+# One gate of the ECO's netlist damaged (a nand2_1 turned into a nor2_1) must fail the same proof, either found
+# different or with the damaged gate named in the diagnosis. It takes about 8 minutes at 8 threads, so CI
+# leaves it out.
+EQUIV_ECO_BAD = $(CHECKS2_DIR)/equiv_$(ECO)_bad
+
+equiv-eco-bad: eco-layout
+	@mkdir -p $(CHECKS2_DIR)
+	@cp $(ECO_DIR)/final.v $(CHECKS2_DIR)/$(ECO)_layout.v
+	@! $(PYTHON) tools/hooks/equiv_layout.py --level $(TOP) --netlist $(CHECKS2_DIR)/$(ECO)_layout.v --rtl $(ECO_RTL) \
+	  --lib $(SRAM_KIT_LIB) --blackbox $(ENGINE) --hints $(ECO_DIR)/synth/stages \
+	  --work $(EQUIV_ECO_BAD) --threads $(THREADS) --spoil
+	@gate=$$(sed -n 's/^damaged: \([^ ]*\) turned .*/\1/p' $(EQUIV_ECO_BAD)/notes.txt); test -n "$$gate" \
+	  && { grep -q '$(EQUIV_DIFFERENT)' $(EQUIV_ECO_BAD)/equiv.log || grep -q "$(EQUIV_SUSPECT) $$gate " $(EQUIV_ECO_BAD)/equiv.log; } \
+	  && echo "the damaged ECO netlist ($$gate) fails equivalence"
 
 signoff-eco: eco-views
 	signoff run signoff/$(ECO).toml $(SIGNOFF_ARGS)
