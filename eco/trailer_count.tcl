@@ -7,9 +7,11 @@ set prefix $::env(ECO_PREFIX)
 # buffer for the new loads of an existing net that they overload
 set eco_buffer sky130_fd_sc_hd__buf_2
 
-define_corners slow fast
+# the typical corner is where the clock-pin slew limit applies
+define_corners slow typical fast
 read_db $start_dir/final.odb
 read_timing_views slow slow
+read_timing_views typical typical
 read_timing_views fast fast
 set_dont_use $dont_use
 set ::clock_tree_built 1
@@ -319,8 +321,11 @@ foreach inst [concat $registers [lrange $added 0 end-[llength $registers]]] {
 }
 
 # clock
-# Each new register joins the leaf net whose driver is nearest, among the leaves of the registers around it;
-# the tree's cells stay as they are.
+# Each new register joins the leaf net whose driver is nearest, among the leaves of the registers around it,
+# that has taken fewer than leaf_new_sinks new registers, so that no leaf's slew grows by much; the tree's
+# cells stay as they are. The routed result is held to the clock-pin slew limit at the typical corner below.
+set leaf_new_sinks [expr {[info exists ::env(ECO_LEAF_SINKS)] ? $::env(ECO_LEAF_SINKS) : 2}]
+set leaf_taken {}
 set clock_leaves {}
 foreach inst [$block getInsts] {
     if {![is_register [$inst getMaster]] || [lsearch -exact $registers $inst] >= 0} continue
@@ -338,13 +343,18 @@ foreach inst $registers {
     lassign [centre $inst] x y
     set best ""
     dict for {name point} $clock_leaves {
+        if {[dict exists $leaf_taken $name] && [dict get $leaf_taken $name] >= $leaf_new_sinks} continue
         set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $name]
         }
     }
+    if {$best eq ""} {
+        error "no clock leaf near [$inst getName] can take another register"
+    }
     set leaf [$block findNet [lindex $best 1]]
     connect_pin $inst CLK $leaf
+    dict incr leaf_taken [$leaf getName]
     dict set touched [$leaf getName] 1
 }
 
@@ -586,7 +596,39 @@ write_verilog -remove_cells $physical_cells $build_dir/final.v
 set_cut_resistances
 extract_routed final {slow max fast min typical nom}
 read_spef -corner slow $build_dir/final_slow.spef
+read_spef -corner typical $build_dir/final_typical.spef
 read_spef -corner fast $build_dir/final_fast.spef
+
+# clock-pin slew at the typical corner on every leaf that took a new register
+set slew_report $report_dir/eco_function_leaf_slews.txt
+file delete $slew_report
+foreach name [dict keys $leaf_taken] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        report_slews -scenes typical -digits 4 [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] >> $slew_report
+    }
+}
+set leaf_slew 0.0
+set leaf_slew_pin ""
+set slew_lines 0
+set handle [open $slew_report]
+foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^(\S+) \S+ [-0-9.]+:([-0-9.]+) \S+ [-0-9.]+:([-0-9.]+)$} [string trim $line] -> pin rise fall]} {
+        error "$slew_report: cannot read the line: $line"
+    }
+    incr slew_lines
+    foreach slew [list $rise $fall] {
+        if {$slew > $leaf_slew} {
+            set leaf_slew $slew
+            set leaf_slew_pin $pin
+        }
+    }
+}
+close $handle
+if {$slew_lines == 0} {
+    error "$slew_report: no clock-pin slew of the leaves that took new registers"
+}
 
 set summary [open $report_dir/eco_function.txt w]
 puts $summary "cells added          [llength $added] ([llength $registers] registers, [expr {[llength $added] - [llength $registers]}] gates, of which $buffers buffers)"
@@ -616,6 +658,8 @@ puts $summary "hold wns   [format %.3f [worst_slack -min -corner fast]] ns (ff_n
 puts $summary "hold tns   [format %.3f [total_negative_slack -min -corner fast]] ns"
 puts $summary "hold wns   [format %.3f [worst_slack -min -corner slow]] ns (ss_100C_1v60)"
 puts $summary "slew and load violations  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+puts $summary "clock leaves taken   [llength [dict keys $leaf_taken]], at most $leaf_new_sinks new registers each"
+puts $summary "clock-pin slew       [format %.1f [expr {$leaf_slew * 1000}]] ps at most on those leaves (tt_025C_1v80, $leaf_slew_pin), limit [format %.0f [expr {$clock_sink_slew * 1000}]] ps"
 puts $summary "\nnew and changed registers"
 foreach inst [concat $registers [lmap item $eco_reconnect {find_inst [lindex $item 0]}]] {
     foreach pin {D SCD} {
@@ -633,6 +677,9 @@ foreach corner {slow fast} {
     report_clock_latency -scenes $corner -digits 3 > $report_dir/eco_function_latency_$corner.txt
 }
 
+if {$leaf_slew > $clock_sink_slew} {
+    error "clock-pin slew [format %.1f [expr {$leaf_slew * 1000}]] ps at $leaf_slew_pin breaks the limit of [format %.0f [expr {$clock_sink_slew * 1000}]] ps"
+}
 if {$violations > 0 || $antennas > 0 || [llength $moved] > 0} {
     error "the ECO leaves $violations router violations, $antennas antenna violations and [llength $moved] moved cells"
 }
