@@ -617,13 +617,50 @@ equiv-layout-engine-bad:
 	@echo "the damaged engine netlist fails equivalence"
 
 # Each step of CI runs on its own, so that one failure does not hide the rest; the last line counts them.
-CI_STEPS = check-tools lock check-map lint check-lag-product design-engine design-top check-sram-lef place-engine place-top \
-           route-engine route-top check-route check-route-spoil check-routed \
-           equiv-engine equiv-top equiv-layout-engine equiv-layout-top \
-           check-floorplan check-floorplan-spoils early check-scan check-x check-latency check-bist-netlist \
-           prove-header18 prove-header18-bad prove-engine-release \
-           prove-engine-release-bad prove-row-clock \
-           eco-src-bad bench-eco eco-layout signoff-eco-quick
+# The steps run in lanes: the steps of a lane one after the other, the lanes of a phase side by side, each lane
+# with its own log, shown when its phase ends. A lane reads only what earlier phases built, and no two lanes of
+# a phase write the same files. The layout lanes keep THREADS, so that they build what a release build does;
+# the lanes beside them take CI_SIDE_THREADS, so that a phase asks for no more than the machine's cores.
+CI_SETUP = check-tools lock check-map lint check-lag-product
+# phase 1: the RTL's checks and proofs beside the layout of both levels
+CI_RTL = design-engine design-top prove-header18 prove-header18-bad prove-engine-release prove-engine-release-bad \
+         prove-row-clock eco-src-bad bench-eco eco-plan-selftest signoff-eco-quick
+CI_LAYOUT = check-sram-lef place-engine place-top route-engine route-top views-engine gds-engine check-route \
+            check-route-spoil
+# phase 2: sign-off's routed checks beside the own checks and the ECO on the routed top
+CI_ROUTED = check-routed early
+CI_CHECKS = equiv-engine equiv-top equiv-layout-engine equiv-layout-top check-floorplan check-floorplan-spoils \
+            check-scan check-x check-latency check-bist-netlist eco-layout equiv-eco
+CI_STEPS = $(CI_SETUP) $(CI_RTL) $(CI_LAYOUT) $(CI_ROUTED) $(CI_CHECKS)
+CI_DIR = build/ci
+CI_SIDE_THREADS = 6
+
+# $(1) lane, $(2) steps, $(3) threads
+define ci_lane
+( for step in $(2); do \
+    echo "== $$step"; start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step THREADS=$(3); then result=passed; else result=failed; fi; \
+    echo "$$result $$step $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/results.txt; \
+  done ) > $(CI_DIR)/$(1).log 2>&1
+endef
+
+ci:
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); : > $(CI_DIR)/results.txt; \
+	$(call ci_lane,setup,$(CI_SETUP),$(THREADS)); cat $(CI_DIR)/setup.log; \
+	$(call ci_lane,rtl,$(CI_RTL),$(CI_SIDE_THREADS)) & \
+	$(call ci_lane,layout,$(CI_LAYOUT),$(THREADS)) & \
+	wait; cat $(CI_DIR)/rtl.log $(CI_DIR)/layout.log; \
+	$(call ci_lane,routed,$(CI_ROUTED),$(CI_SIDE_THREADS)) & \
+	$(call ci_lane,checks,$(CI_CHECKS),$(THREADS)) & \
+	wait; cat $(CI_DIR)/routed.log $(CI_DIR)/checks.log; \
+	for step in $(CI_STEPS); do \
+	  grep -q " $$step " $(CI_DIR)/results.txt || echo "failed $$step (no result)" >> $(CI_DIR)/results.txt; \
+	done; \
+	echo "== results"; cat $(CI_DIR)/results.txt; \
+	passed=$$(grep -c '^passed ' $(CI_DIR)/results.txt); failed=$$(grep -c '^failed ' $(CI_DIR)/results.txt); \
+	if [ $$failed -gt 0 ]; then echo "failed steps:$$(grep '^failed ' $(CI_DIR)/results.txt | cut -d' ' -f2 | tr '\n' ' ')"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
 
 # The routed levels are held to sign-off's layout and timing checks that need no GDS: an illegal macro, an
 # unconnected supply, an unrouted net or a router violation, an unconstrained endpoint, a constraint that
@@ -637,9 +674,12 @@ check-routed: views-engine gds-engine route-top
 # The whole sign-off: every level rebuilt as far as GDS and views, the command at each level, then the
 # project's own checks on what it leaves. Every step runs even when an earlier one fails, so that a run shows
 # every figure, and the run fails at its end with the list of the steps that failed.
+# Release 1.3 adds the ECO'd top: its own sign-off configuration, its hand-off views read back, its proof
+# against the patched RTL and the own checks on it as the release's top (eco/eco.mk, eco/checks.mk).
 SIGNOFF_STEPS = signoff-engine signoff-top-level views check-views check-scan check-x check-latency \
                 check-bist-netlist check-flat-timing check-clock-skew check-ir-share cell-classes \
-                equiv-layout-engine equiv-layout-top
+                equiv-layout-engine equiv-layout-top \
+                signoff-eco check-views-eco equiv-eco $(ECO_CHECK_STEPS)
 
 signoff:
 	@failed=""; \
@@ -659,17 +699,6 @@ check-tools:
 	@for tool in $(TOOL_COMMANDS) $(OPEN_TOOLS); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
-
-ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	if [ -n "$$failures" ]; then echo "failed steps:$$failures"; fi; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
 
 clean:
 	rm -rf build/$(ENGINE) build/$(TOP) build/sram build/sim build/$(ECO)

@@ -12,7 +12,7 @@ ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_START = build/$(TOP)
 
 .PHONY: eco-src eco-synth eco-plan eco-layout eco-gds eco-views eco bench-eco equiv-eco signoff-eco signoff-eco-quick \
-        eco-src-bad eco-cells eco-plan-selftest equiv-eco-bad
+        eco-src-bad eco-cells eco-plan-selftest equiv-eco-bad check-views-eco
 
 # patched copy
 # Each patch must apply exactly, without offset or fuzz, or the copy is not made.
@@ -104,6 +104,11 @@ eco-views: eco-gds
 	@cp $(ECO_DIR)/final.gds $(ECO_DIR)/views/$(TOP).gds
 
 eco: eco-views
+
+# the ECO'd top's hand-off views read back as the integrator reads them, with the engine's release 1.2 views
+check-views-eco: eco-views
+	$(KLAYOUT_PYTHON) scripts/views_readback.py $(VIEWS_CHECK_ARGS) --top-views $(ECO_DIR)/views \
+	  --build build/views_readback_eco --record runs/views_readback_eco.txt
 
 # the patched testbench on the patched RTL, every run of the ECO's design file
 bench-eco: eco-src
