@@ -361,7 +361,28 @@ case untested.
        resynthesis reuse numbered names (``_12756_``) that other cells of the routed top already have.
      - Every added gate and net takes the prefix ``eco13_``, and the new registers keep the patched
        synthesis's names. The check is to count an ECO class of those, with its spoiled input still failing.
-     - The ECO stage (prefix); the ECO class of the cell classification is open, see the README.
+     - The ECO stage (prefix); ``make cell-classes-eco`` counts the ECO class, and ``make cell-classes-eco-bad``
+       fails on an unnamed cell in the engine and in the ECO'd top.
+   * - DR-42
+     - high
+     - The functional patch took a net of the routed top as a cut point when its values under random
+       simulation equalled the reference net's. Nets that differ only for rare values of the registers they
+       read pass that test, and the ECO built on them was not equivalent to the patched RTL (the proof ended
+       undecided, reporting the next state of the new registers).
+     - A candidate cut point is taken only when the two nets agree for every value of the registers, macro
+       outputs and inputs that they read, enumerated in full (20 at most); wider cones are copied from the
+       patched synthesis instead. The ECO list grew from 52 to 93 cells.
+     - ``make equiv-eco`` (equivalent), ``make equiv-eco-bad``; ``make eco-plan-selftest`` on a pair that random
+       simulation cannot tell apart; the refused candidates in ``runs/eco_1.3_cells.txt``.
+   * - DR-43
+     - medium
+     - The ECO stage joined each new register to the nearest clock leaf without a limit, and ten of twelve took
+       one leaf driven by a ``buf_6``: sign-off's clock-pin slew at the typical corner rose to 153.47 ps
+       against 150.
+     - Each leaf takes at most two new registers, and the stage fails if a clock pin of a leaf that took one
+       is over 150 ps at the typical corner after routing.
+     - The ECO stage's report (106.2 ps worst); with ``ECO_LEAF_SINKS=12`` the stage fails at 153.5 ps; the
+       ``clocks`` check of the ECO's sign-off.
    * - DR-41
      - low
      - The mutants draw cannot be aimed at the new counter, and at 3 lags the count's bit 5 is never 1.
