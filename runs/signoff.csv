@@ -17,6 +17,24 @@ abingdon_corr,synth_cells,18512
 abingdon_corr,throughput_per_lag,120
 abingdon_corr,timed_endpoints,41504
 abingdon_corr,wire_length_um,2.3562e+06
+abingdon_corr_eco,bench_cycles,21388
+abingdon_corr_eco,bench_lag_products_per_cycle,360
+abingdon_corr_eco,bench_lags,3
+abingdon_corr_eco,bench_window_end_ns,204885
+abingdon_corr_eco,bench_window_start_ns,20565
+abingdon_corr_eco,cell_area_um2,327458
+abingdon_corr_eco,core_area_um2,5.88446e+06
+abingdon_corr_eco,die_area_um2,5.91177e+06
+abingdon_corr_eco,excepted_endpoints,0
+abingdon_corr_eco,exceptions,2
+abingdon_corr_eco,hold_slack_ns,0.10073
+abingdon_corr_eco,period_ns,10
+abingdon_corr_eco,power_mw,270.642
+abingdon_corr_eco,setup_slack_ns,0.815449
+abingdon_corr_eco,synth_cells,18573
+abingdon_corr_eco,throughput_per_lag,120
+abingdon_corr_eco,timed_endpoints,41576
+abingdon_corr_eco,wire_length_um,2.36129e+06
 corr_engine,bench_cycles,21388
 corr_engine,bench_lag_products_per_cycle,360
 corr_engine,bench_lags,3
