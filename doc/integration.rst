@@ -8,7 +8,11 @@ format are those of the interface specification, and the receiver wiring is that
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels from the routed databases into ``build/<level>/views``.
+``make views`` builds the views of both levels from the routed databases into ``build/<level>/views``. From
+release 1.3 the top handed off is the ECO'd top: ``make eco`` builds its views, with the same files and names,
+into ``build/abingdon_corr_eco/views``, and its chain order into ``build/abingdon_corr_eco/scan_chains.tsv``
+(chain 27 holds the 12 new registers); the engine's views are release 1.2's. ``make check-views-eco`` reads
+them back as below and writes ``runs/views_readback_eco.txt``.
 
 ===========================================  ==========================================================
 File                                         Content

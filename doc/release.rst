@@ -1,6 +1,74 @@
 Abingdon-CORR releases
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 adds to the trailer, in bits 6:1, the number of zero-filled slots of the frame (the specification's
+Readout and the interface specification's Frame format), made as a functional ECO on release 1.2's routed
+top. Bit 0 keeps its meaning, bits 28:7 stay 0 and nothing else in any frame changes; release 1.2 sends 0 in
+bits 28:1. The engine, the ports of both levels, the dump schedule, both latencies and release 1.2's RTL,
+testbench, model, constraints and layout scripts are unchanged; the change is held in ``eco/`` as patches and
+the ECO stage. Release 1.3 is commit ``9601d5a``. One ``make signoff`` run of that commit on
+2026-12-24 rebuilt the engine, release 1.2's top and the ECO'd top with an empty build folder, gave ``SIGNOFF
+PASS`` for all three configurations and passed every project check, with nothing left in ``signoff/pending``;
+the release bars then passed on the engine and on the ECO's configuration (``runs/release_1.3.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+* The readout sequencer counts the frame's zero-filled slots (``zero_count_q``, cleared at the frame's start,
+  stepped at each slot taken with zero fill) and loads the count with the last slot's own zero fill into
+  ``trailer_count_q``, which the trailer word carries in bits 6:1 (``eco/readout_sequencer.patch``). The count
+  runs from 0 to 8 x LAGS + 1 (25 at 3 lags).
+* The testbench and model check every trailer word for word, with exact counts in the runs that force zero
+  fill, and a new run, ``zero_fill``, gives two frames with every slot zero-filled
+  (``eco/abingdon_corr_tb_model.patch``, committed before the RTL patch).
+* The ECO on release 1.2's routed top adds 12 scan flops, 81 gates and one buffer, removes the 7 cells of the
+  old cone of bits 6:1 and moves no cell; the new registers hang on six leaves of the existing clock tree and
+  lengthen chain 27 to 1,642 flops (``runs/eco_1.3.rst``).
+* The ECO'd top has its own sign-off configuration, ``signoff/abingdon_corr_eco.toml``, with a frozen table
+  from release 1.2's routed top, goals for the cells moved, removed and added, and three faults of the
+  counter; and its own hand-off views (``make eco``, integration notes).
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+================================  ================================  ==========================================
+Target                            Required                          Measured
+================================  ================================  ==========================================
+ECO cells                         none moved; removed only the      0 moved, 7 removed, 94 added against at
+                                  changed cone; added at most       most 186 (sign-off's frozen table and the
+                                  twice the ECO's own estimate      ECO's goals)
+ECO function                      equal to the patched RTL          proved (``make equiv-eco``); patched bench
+                                                                    passes all eight runs; three counter
+                                                                    faults each fail it (sign-off ``faults``)
+Clock at ss_100C_1v60             10 ns, setup and hold met         engine +1.042 / +0.050 ns, top +0.815 /
+                                                                    +0.101 ns (sign-off)
+Flat timing, both levels          met in every mode                 setup +0.815 ns, hold +0.065 ns
+Clock spread, both levels         within 300 ps at ss               268.7 ps at ss, 123.6 ps at ff
+Clock-pin slew                    at most 150 ps at tt              108.8 ps (sign-off)
+Scan                              at most 2,000 flops a chain       28 chains, longest 1,642; all 19,238
+                                                                    flops shifted
+Static IR drop                    1.5% a level                      engine 0.030%, top 0.073%
+Power                             reported                          engine 32.5 mW, top 270.6 mW
+Design, placed                    at most 123,200 cells             112,160 (cell classes check)
+Coverage and mutants              90% lines and branches; 85% and   top 99.4% / 99.0%, mutants 93.3% and 100%;
+                                  70% of mutants                    engine 100% / 100%, mutants 96.7% and 85%
+                                                                    (each level's own bench, release bars)
+================================  ================================  ==========================================
+
+The rest of the targets of releases 1.0 to 1.2 hold as their tables give them, from the same run (latencies,
+BIST on the routed netlists, read capture, die and routing layers, the engine's size goal and the proof of the
+engine RTL against release 1.0 in CI).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* the items of release 1.2 that are not closed;
+* the ECO's damaged-netlist check ends undecided and passes on the checker naming the damaged gate, and the
+  ECO's cut points are proved only where the two nets read at most 20 sources (README, Open).
+
 Release 1.2
 -----------
 

@@ -49,3 +49,7 @@ clock_trunk_default_wires,abingdon_corr,3,routed (flow on the router's extractio
 clock_trunk_edge_taps,abingdon_corr,3,routed (flow on sign-off's extraction); spread 269 ps flow and sign-off,+0.905 (sign-off),0,+0.101,,0,,3074.18 x 1923.04,Top clock tree of release 1.2: trials
 release_1_2,corr_engine,3,sign-off PASS and release bars (clean rebuild),+1.042,0,+0.050,0,0,215050,703.34 x 546.72,Release 1.2 build
 release_1_2,abingdon_corr,3,sign-off PASS (clean rebuild); clock spread 268.7 ps flat,+0.905,0,+0.101,0,0,326685,3074.18 x 1923.04,Release 1.2 build
+eco_1_3_random_cuts,abingdon_corr_eco,3,ECO routed (flow); cut points by random simulation; equivalence undecided,+0.842 (flow),0,+0.038 (flow),,0,,3074.18 x 1923.04,Release 1.3 ECO: the trailer's count of zero-filled slots
+eco_1_3_proved_cuts,abingdon_corr_eco,3,ECO routed (flow); cut points proved; equivalent; clocks failed at 153.47 ps (sign-off),+0.905 (sign-off),0,+0.101,0,0,,3074.18 x 1923.04,Release 1.3 ECO: the trailer's count of zero-filled slots
+release_1_3,corr_engine,3,sign-off PASS and release bars (clean rebuild),+1.042,0,+0.050,0,0,215050,703.34 x 546.72,Release 1.3 ECO: the trailer's count of zero-filled slots
+release_1_3,abingdon_corr_eco,3,sign-off PASS and release bars (clean rebuild); 94 cells added; 0 moved,+0.815,0,+0.101,0,0,327458,3074.18 x 1923.04,Release 1.3 ECO: the trailer's count of zero-filled slots
