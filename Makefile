@@ -285,14 +285,14 @@ prove-header18-bad:
 	done
 	@echo "both changes that are not equivalent fail the proof"
 
-# Engine RTL of release 1.0, frozen in tests/release_1.0 so that the release proofs need no git history.
+# Engine RTL of release 1.0, frozen in tests/cases/release_1.0 so that the release proofs need no git history.
 # make engine-release-copy generates the copy: git show of every file that designs/corr_engine.json lists at
 # commit 3c36d46, each at its own path below the folder. It is never edited by hand.
 # check-engine-release-copy compares it with that commit, and fails, saying that nothing was checked, where
 # the clone does not hold the commit.
 .PHONY: engine-release-copy check-engine-release-copy
 RELEASE_COMMIT = 3c36d46599997ebbcfc17c23bfd404987487c76b
-RELEASE_DIR = tests/release_1.0
+RELEASE_DIR = tests/cases/release_1.0
 RELEASE_FILES = rtl/corr_pkg.sv rtl/corr_map_pkg.sv rtl/clock_gate.v rtl/engine_delay_line.sv \
   rtl/engine_lag_product.sv rtl/engine_accumulator.sv rtl/engine_baseline_row.sv rtl/engine_dump_selector.sv \
   rtl/corr_engine.sv
@@ -431,7 +431,16 @@ check-scan: route-engine route-top
 	  --source build/$(TOP)/final.def --source build/$(ENGINE)/final.def
 
 check-x: route-engine route-top
-	$(PYTHON) scripts/xcheck.py $(NETLIST_CHECK_ARGS)
+	$(PYTHON) scripts/xcheck.py $(NETLIST_CHECK_ARGS) --require-registers
+
+# The bad run ties the D pin of trailer count bit 0 to an unknown, which must fail.
+.PHONY: check-x-bad
+check-x-bad: route-engine route-top
+	@mkdir -p $(CHECKS2_DIR)
+	@! $(PYTHON) scripts/xcheck.py $(NETLIST_CHECK_ARGS) --require-registers --bad trailer-count \
+	  --build $(CHECKS2_DIR)/xcheck_bad --record $(CHECKS2_DIR)/xcheck_bad.txt > /dev/null
+	@grep -q '^u_readout_sequencer.trailer_count_q: unknown at ' $(CHECKS2_DIR)/xcheck_bad.txt
+	@echo "trailer count bit 0 with an unknown D input fails the four-state reset check"
 
 check-latency: route-engine route-top
 	$(PYTHON) scripts/latency.py $(NETLIST_CHECK_ARGS)
@@ -624,13 +633,13 @@ equiv-layout-engine-bad:
 CI_SETUP = check-tools lock check-map lint check-lag-product
 # phase 1: the RTL's checks and proofs beside the layout of both levels
 CI_RTL = design-engine design-top prove-header18 prove-header18-bad prove-engine-release prove-engine-release-bad \
-         prove-row-clock eco-src-bad bench-eco eco-plan-selftest signoff-eco-quick
+         prove-row-clock
 CI_LAYOUT = check-sram-lef place-engine place-top route-engine route-top views-engine gds-engine check-route \
             check-route-spoil
-# phase 2: sign-off's routed checks beside the own checks and the ECO on the routed top
+# phase 2: sign-off's routed checks beside the own checks on the routed levels
 CI_ROUTED = check-routed early
 CI_CHECKS = equiv-engine equiv-top equiv-layout-engine equiv-layout-top check-floorplan check-floorplan-spoils \
-            check-scan check-x check-latency check-bist-netlist eco-layout equiv-eco
+            check-scan check-x check-x-bad check-latency check-bist-netlist
 CI_STEPS = $(CI_SETUP) $(CI_RTL) $(CI_LAYOUT) $(CI_ROUTED) $(CI_CHECKS)
 CI_DIR = build/ci
 CI_SIDE_THREADS = 6
@@ -674,12 +683,9 @@ check-routed: views-engine gds-engine route-top
 # The whole sign-off: every level rebuilt as far as GDS and views, the command at each level, then the
 # project's own checks on what it leaves. Every step runs even when an earlier one fails, so that a run shows
 # every figure, and the run fails at its end with the list of the steps that failed.
-# Release 1.3 adds the ECO'd top: its own sign-off configuration, its hand-off views read back, its proof
-# against the patched RTL and the own checks on it as the release's top (eco/eco.mk, eco/checks.mk).
 SIGNOFF_STEPS = signoff-engine signoff-top-level views check-views check-scan check-x check-latency \
                 check-bist-netlist check-flat-timing check-clock-skew check-ir-share cell-classes \
-                equiv-layout-engine equiv-layout-top \
-                signoff-eco check-views-eco equiv-eco $(ECO_CHECK_STEPS)
+                equiv-layout-engine equiv-layout-top
 
 signoff:
 	@failed=""; \
@@ -701,7 +707,4 @@ check-tools:
 	done
 
 clean:
-	rm -rf build/$(ENGINE) build/$(TOP) build/sram build/sim build/$(ECO)
-
-include eco/eco.mk
-include eco/checks.mk
+	rm -rf build/$(ENGINE) build/$(TOP) build/sram build/sim

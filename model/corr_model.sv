@@ -53,6 +53,8 @@ package corr_model_pkg;
     bit ixq_zero;
     bit bist_zero;
     bit overrun;
+    // zero-filled slots, the last slot included
+    int zero_count;
     bit completed;
     bit cancelled;
     int closed;
@@ -220,6 +222,7 @@ package corr_model_pkg;
     bit frame_overrun;
     bit frame_bist_zero;
     int frame_header_drops;
+    int frame_zero_count;
     readout_word_t expected [$];
     frame_record_t records [$];
     int dropped_frames [$];
@@ -331,6 +334,7 @@ package corr_model_pkg;
       frame_overrun = 0;
       frame_bist_zero = 0;
       frame_header_drops = 0;
+      frame_zero_count = 0;
       expected.delete();
       in_bist = 0;
       bist_leaving = 0;
@@ -508,7 +512,7 @@ package corr_model_pkg;
       dropped_frames.push_back(number);
       record = '{number: number, length: integration_length[number], reject: integration_reject[number],
                  header_drops: 0, waits: 0, zero_slots: 0, ixq_zero: 0, bist_zero: 0, overrun: 0,
-                 completed: 0, cancelled: cancelled, closed: T};
+                 zero_count: 0, completed: 0, cancelled: cancelled, closed: T};
       records.push_back(record);
     endfunction
 
@@ -523,6 +527,7 @@ package corr_model_pkg;
       frame_overrun = 0;
       frame_bist_zero = 0;
       frame_header_drops = 0;
+      frame_zero_count = 0;
     endfunction
 
     function void close_frame(input bit completed);
@@ -531,7 +536,7 @@ package corr_model_pkg;
                  reject: integration_reject.exists(frame_number) ? integration_reject[frame_number] : 0,
                  header_drops: frame_header_drops, waits: frame_waits, zero_slots: frame_zero_slots,
                  ixq_zero: frame_ixq_zero, bist_zero: frame_bist_zero, overrun: frame_overrun,
-                 completed: completed, cancelled: 0, closed: T};
+                 zero_count: frame_zero_count, completed: completed, cancelled: 0, closed: T};
       records.push_back(record);
       frame_active = 0;
     endfunction
@@ -609,6 +614,7 @@ package corr_model_pkg;
         end
         if (zero) begin
           frame_zero_slots++;
+          frame_zero_count++;
           frame_overrun = 1;
         end
         frame_slot++;
@@ -624,9 +630,10 @@ package corr_model_pkg;
         end
         if (zero) begin
           frame_ixq_zero = 1;
+          frame_zero_count++;
           frame_overrun = 1;
         end
-        push_word({3'b110, 28'd0, frame_overrun}, 1, WORD_TRAILER, 0, 0, 0, 0, 0);
+        push_word({3'b110, 22'd0, 6'(frame_zero_count), frame_overrun}, 1, WORD_TRAILER, 0, 0, 0, 0, 0);
         close_frame(1);
       end
     endfunction

@@ -85,3 +85,8 @@ min = 120.0
 [[goal]]
 figure = "die_area_um2"
 max = 6990000
+
+# power at the workload, four engines and the macro allowance included
+[[goal]]
+figure = "power_mw"
+max = 225.0

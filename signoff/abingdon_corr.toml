@@ -49,3 +49,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched in the layout, and the RTL ties the scan outputs low"
+
+# the trailer's count of zero-filled slots
+[[fault]]
+patch = "tests/cases/trailer_last_slot_not_counted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/trailer_no_clear_at_frame_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/trailer_step_every_slot.patch"
+fails = "bench"

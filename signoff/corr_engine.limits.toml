@@ -37,3 +37,8 @@ uncertainty_ns = [0.05, 0.3]
 [[goal]]
 figure = "die_area_um2"
 max = 455000
+
+# power at the workload
+[[goal]]
+figure = "power_mw"
+max = 30.0
