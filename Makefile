@@ -308,9 +308,10 @@ check-engine-release-copy:
 
 # The present engine RTL is proved equal to the frozen release 1.0, as RELEASE_CLAIM of the tool layer sets
 # (registers free, from any power-up). The bad run takes an accumulator that drops bit 0 of the addend and a
-# stream B that starts one slot late, and each must be found not equivalent.
+# stream B that starts one slot late, and an accumulator whose upper-bit gate a restart no longer opens, and each
+# must be found not equivalent.
 .PHONY: prove-engine-release prove-engine-release-bad
-RELEASE_CASES_BAD = engine_accumulator_bit0_change engine_stream_b_late_change
+RELEASE_CASES_BAD = engine_accumulator_bit0_change engine_stream_b_late_change engine_upper_clock_no_clear_change
 
 prove-engine-release:
 	$(call release_equivalence,$(ENGINE),$(ENGINE_RTL),$(RELEASE_RTL),,$(PROOF_DIR)/engine_release)
@@ -320,6 +321,12 @@ prove-engine-release:
 .PHONY: prove-row-clock
 prove-row-clock:
 	$(call release_equivalence,$(ENGINE),$(ENGINE_RTL),$(RELEASE_RTL),tests/cases/engine_row_clock_mutant.patch,$(PROOF_DIR)/engine_row_clock)
+
+# Behind the accumulators' upper-bit gates the sum still holds, so their enables held at 1 change only power,
+# and the release proof with them so must pass.
+.PHONY: prove-upper-clock
+prove-upper-clock:
+	$(call release_equivalence,$(ENGINE),$(ENGINE_RTL),$(RELEASE_RTL),tests/cases/engine_upper_clock_mutant.patch,$(PROOF_DIR)/engine_upper_clock)
 
 prove-engine-release-bad:
 	@for case in $(RELEASE_CASES_BAD); do \
@@ -633,7 +640,7 @@ equiv-layout-engine-bad:
 CI_SETUP = check-tools lock check-map lint check-lag-product
 # phase 1: the RTL's checks and proofs beside the layout of both levels
 CI_RTL = design-engine design-top prove-header18 prove-header18-bad prove-engine-release prove-engine-release-bad \
-         prove-row-clock
+         prove-row-clock prove-upper-clock
 CI_LAYOUT = check-sram-lef place-engine place-top route-engine route-top views-engine gds-engine check-route \
             check-route-spoil
 # phase 2: sign-off's routed checks beside the own checks on the routed levels

@@ -77,7 +77,9 @@ module engine_baseline_row
     assign clear[word] = reset || restart[word];
 
     engine_accumulator u_accumulator (
-      .clk(row_clk),
+      .clk(clk),
+      .row_clk(row_clk),
+      .scan_en(scan_en),
       .clear(clear[word]),
       .advance(advance),
       .product(products[word]),
