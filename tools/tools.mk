@@ -8,6 +8,9 @@ PNR = laypnr -no_init -no_splash -exit
 # simulation
 SIM_CMD = poppy sim --threads 1 --top
 
+# SAIF of a simulation: $(1) file, $(2) instance whose nets it covers
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2)
+
 # equivalence
 EQUIV_CMD = eqcheck --config
 
