@@ -465,6 +465,38 @@ check-bist-netlist-bad: route-engine route-top
 	@grep -q '^stuck0_bank4: bist_pass ef at bist_done, ff expected' runs/bist_netlist_bad.txt
 	@echo "a run that expects every bank to pass with a fault in bank 4 fails the check"
 
+# power of the routed levels by class and unit, with the workload's activity, against sign-off's figure
+# Any build can be tabled by pointing the four folders at it; the engine's table comes first, because the top
+# counts each engine with it. Both levels take their activity from one simulation of the routed netlists.
+POWER_DIR ?= build/power
+POWER_ENGINE_BUILD ?= build/$(ENGINE)
+POWER_TOP_BUILD ?= build/$(TOP)
+POWER_ENGINE_SIGNOFF ?= $(SIGNOFF_DIR)/$(ENGINE)
+POWER_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/$(TOP)
+POWER_ARGS = --engine-build $(POWER_ENGINE_BUILD) --top-netlist $(POWER_TOP_BUILD)/final.v \
+  --simulator "$(SIM_CMD)" --activity-arguments "$(call SIM_ACTIVITY,{saif},{scope})" --router "$(PNR)" \
+  --threads $(THREADS) --work $(POWER_DIR)
+POWER_ENGINE_ARGS = --level $(ENGINE) --build $(POWER_ENGINE_BUILD) --signoff $(POWER_ENGINE_SIGNOFF) $(POWER_ARGS)
+
+.PHONY: power-engine power-top power-bad
+
+power-engine:
+	$(PYTHON) scripts/power_table.py $(POWER_ENGINE_ARGS) --output $(POWER_DIR)/power_$(ENGINE).txt
+
+power-top: power-engine
+	$(PYTHON) scripts/power_table.py --level $(TOP) --build $(POWER_TOP_BUILD) --signoff $(POWER_TOP_SIGNOFF) \
+	  --engine-table $(POWER_DIR)/power_$(ENGINE).csv $(POWER_ARGS) --output $(POWER_DIR)/power_$(TOP).txt
+
+# The table must fail on an activity file cut to half its length and on one that lacks every second net.
+power-bad: power-engine
+	@! $(PYTHON) scripts/power_table.py $(POWER_ENGINE_ARGS) --bad cut \
+	  --output $(POWER_DIR)/power_$(ENGINE)_bad_cut.txt > /dev/null 2>&1
+	@grep -q 'so it was cut short' $(POWER_DIR)/power_$(ENGINE)_bad_cut.txt
+	@! $(PYTHON) scripts/power_table.py $(POWER_ENGINE_ARGS) --bad thin \
+	  --output $(POWER_DIR)/power_$(ENGINE)_bad_thin.txt > /dev/null 2>&1
+	@grep -q 'take their activity from the workload, fewer than 95%' $(POWER_DIR)/power_$(ENGINE)_bad_thin.txt
+	@echo "a cut activity file and one with half its nets fail the power table"
+
 # flat timing, clock skew, IR share and equivalence of the layout netlists
 # The flat checks read the netlists and parasitics that the sign-off runs of both levels leave in build/signoff.
 # FLAT_* name others, such as a placed trial with estimated wires, and FLAT_NOTE goes into the records.
