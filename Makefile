@@ -373,6 +373,22 @@ check-lag-product:
 	  || { tail -n 20 build/sim/lag_product.log; exit 1; }
 	@grep -x 'lag_product: 256 passed, 0 failed' build/sim/lag_product.log
 
+# The port-1 clock gates shut one cycle early, a deliberate bug patched into a copy of rtl/, must fail a bench
+# run on the bank wrapper's assertion, with the simulator's failing exit.
+.PHONY: check-bank-gate-bad
+BANK_GATE_DIR = $(CHECKS2_DIR)/bank_gate_bad
+BANK_GATE_PATCH = tests/cases/bank_gate_early_close.patch
+
+check-bank-gate-bad:
+	@rm -rf $(BANK_GATE_DIR); mkdir -p $(BANK_GATE_DIR)
+	@cp -r rtl $(BANK_GATE_DIR)/rtl
+	@patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(BANK_GATE_DIR) --input $(CURDIR)/$(BANK_GATE_PATCH) \
+	  > $(BANK_GATE_DIR)/patch.log
+	@! $(SIM_CMD) $(BENCH_TOP) $(MODELS) $(addprefix $(BANK_GATE_DIR)/,$(TOP_RTL)) $(BENCH_FILES) +test=workload \
+	  +period_ns=10 > $(BANK_GATE_DIR)/bench.log 2>&1
+	@grep -q 'u_bank_ram.clk1_open: port 1 latched csb1 low at an edge that its clock gate held' $(BANK_GATE_DIR)/bench.log
+	@echo "a port-1 clock gate shut one cycle early fails the bank wrapper's assertion"
+
 # sign-off
 # The quick sign-off runs the bench and its mutants on the RTL; each --only run has a folder of its own.
 QUICK_CHECKS = lock,design,bench,coverage,mutants
@@ -672,7 +688,7 @@ equiv-layout-engine-bad:
 CI_SETUP = check-tools lock check-map lint check-lag-product
 # phase 1: the RTL's checks and proofs beside the layout of both levels
 CI_RTL = design-engine design-top prove-header18 prove-header18-bad prove-engine-release prove-engine-release-bad \
-         prove-row-clock prove-upper-clock
+         prove-row-clock prove-upper-clock check-bank-gate-bad
 CI_LAYOUT = check-sram-lef place-engine place-top route-engine route-top views-engine gds-engine check-route \
             check-route-spoil
 # phase 2: sign-off's routed checks beside the own checks on the routed levels

@@ -145,6 +145,7 @@ module abingdon_corr
   config_decoder u_config_decoder (
     .clk            (clk),
     .rst_n          (region_rst_n[REGION_WEST]),
+    .scan_en        (scan_en),
     .config_valid   (config_valid),
     .config_data    (config_data),
     .apply          (apply),
@@ -156,6 +157,7 @@ module abingdon_corr
   schedule u_schedule (
     .clk               (clk),
     .rst_n             (region_rst_n[REGION_WEST]),
+    .scan_en           (scan_en),
     .pending_length    (pending_length),
     .pending_enable    (pending_enable),
     .pending_reject    (pending_reject),
@@ -263,6 +265,7 @@ module abingdon_corr
   ixq_accumulator u_ixq_accumulator (
     .clk               (clk),
     .rst_n             (region_rst_n[REGION_WEST]),
+    .scan_en           (scan_en),
     .word_valid        (word_valid),
     .word_flag         (word_flag),
     .word_data         (word_data),
@@ -301,6 +304,7 @@ module abingdon_corr
   bist_controller u_bist_controller (
     .clk       (clk),
     .rst_n     (region_rst_n[REGION_BIST]),
+    .scan_en   (scan_en),
     .bist_en   (bist_en),
     .bank_fail (returned_fail),
     .hold      (bist_hold),
@@ -395,6 +399,7 @@ module abingdon_corr
   readout_sequencer u_readout_sequencer (
     .clk          (clk),
     .rst_n        (region_rst_n[REGION_READOUT]),
+    .scan_en      (scan_en),
     .message      (message_east),
     .bist_stop    (stop_east),
     .word_sent    (rd_valid & rd_ready),
@@ -488,6 +493,7 @@ module abingdon_corr
     .read_command     (bank_command[0]),
     .bist             (bank_bist[0]),
     .port0_fail       (port0_fail[0]),
+    .scan_en          (scan_en),
     .word_valid       (bank_word_valid[0]),
     .word_data        (bank_word_data[0]),
     .dout0            (bank_dout0[0]),
@@ -508,6 +514,7 @@ module abingdon_corr
     .odd        (port0_odd[0]),
     .background (port0_background[0]),
     .clear      (port0_clear[0]),
+    .scan_en    (scan_en),
     .fail       (port0_fail[0])
   );
 
@@ -522,6 +529,7 @@ module abingdon_corr
     .read_command     (bank_command[1]),
     .bist             (bank_bist[1]),
     .port0_fail       (port0_fail[1]),
+    .scan_en          (scan_en),
     .word_valid       (bank_word_valid[1]),
     .word_data        (bank_word_data[1]),
     .dout0            (bank_dout0[1]),
@@ -542,6 +550,7 @@ module abingdon_corr
     .odd        (port0_odd[1]),
     .background (port0_background[1]),
     .clear      (port0_clear[1]),
+    .scan_en    (scan_en),
     .fail       (port0_fail[1])
   );
 
@@ -556,6 +565,7 @@ module abingdon_corr
     .read_command     (bank_command[2]),
     .bist             (bank_bist[2]),
     .port0_fail       (port0_fail[2]),
+    .scan_en          (scan_en),
     .word_valid       (bank_word_valid[2]),
     .word_data        (bank_word_data[2]),
     .dout0            (bank_dout0[2]),
@@ -576,6 +586,7 @@ module abingdon_corr
     .odd        (port0_odd[2]),
     .background (port0_background[2]),
     .clear      (port0_clear[2]),
+    .scan_en    (scan_en),
     .fail       (port0_fail[2])
   );
 
@@ -590,6 +601,7 @@ module abingdon_corr
     .read_command     (bank_command[3]),
     .bist             (bank_bist[3]),
     .port0_fail       (port0_fail[3]),
+    .scan_en          (scan_en),
     .word_valid       (bank_word_valid[3]),
     .word_data        (bank_word_data[3]),
     .dout0            (bank_dout0[3]),
@@ -610,6 +622,7 @@ module abingdon_corr
     .odd        (port0_odd[3]),
     .background (port0_background[3]),
     .clear      (port0_clear[3]),
+    .scan_en    (scan_en),
     .fail       (port0_fail[3])
   );
 
@@ -624,6 +637,7 @@ module abingdon_corr
     .read_command     (bank_command[4]),
     .bist             (bank_bist[4]),
     .port0_fail       (port0_fail[4]),
+    .scan_en          (scan_en),
     .word_valid       (bank_word_valid[4]),
     .word_data        (bank_word_data[4]),
     .dout0            (bank_dout0[4]),
@@ -644,6 +658,7 @@ module abingdon_corr
     .odd        (port0_odd[4]),
     .background (port0_background[4]),
     .clear      (port0_clear[4]),
+    .scan_en    (scan_en),
     .fail       (port0_fail[4])
   );
 
@@ -658,6 +673,7 @@ module abingdon_corr
     .read_command     (bank_command[5]),
     .bist             (bank_bist[5]),
     .port0_fail       (port0_fail[5]),
+    .scan_en          (scan_en),
     .word_valid       (bank_word_valid[5]),
     .word_data        (bank_word_data[5]),
     .dout0            (bank_dout0[5]),
@@ -678,6 +694,7 @@ module abingdon_corr
     .odd        (port0_odd[5]),
     .background (port0_background[5]),
     .clear      (port0_clear[5]),
+    .scan_en    (scan_en),
     .fail       (port0_fail[5])
   );
 
@@ -692,6 +709,7 @@ module abingdon_corr
     .read_command     (bank_command[6]),
     .bist             (bank_bist[6]),
     .port0_fail       (port0_fail[6]),
+    .scan_en          (scan_en),
     .word_valid       (bank_word_valid[6]),
     .word_data        (bank_word_data[6]),
     .dout0            (bank_dout0[6]),
@@ -712,6 +730,7 @@ module abingdon_corr
     .odd        (port0_odd[6]),
     .background (port0_background[6]),
     .clear      (port0_clear[6]),
+    .scan_en    (scan_en),
     .fail       (port0_fail[6])
   );
 
@@ -726,6 +745,7 @@ module abingdon_corr
     .read_command     (bank_command[7]),
     .bist             (bank_bist[7]),
     .port0_fail       (port0_fail[7]),
+    .scan_en          (scan_en),
     .word_valid       (bank_word_valid[7]),
     .word_data        (bank_word_data[7]),
     .dout0            (bank_dout0[7]),
@@ -746,6 +766,7 @@ module abingdon_corr
     .odd        (port0_odd[7]),
     .background (port0_background[7]),
     .clear      (port0_clear[7]),
+    .scan_en    (scan_en),
     .fail       (port0_fail[7])
   );
 
@@ -765,6 +786,7 @@ module abingdon_corr
       .upstream_data  (north_data[position]),
       .local_valid    (bank_word_valid[2 * position]),
       .local_data     (bank_word_data[2 * position]),
+      .scan_en        (scan_en),
       .valid          (north_valid[position + 1]),
       .data           (north_data[position + 1])
     );
@@ -778,6 +800,7 @@ module abingdon_corr
       .upstream_data  (south_data[position]),
       .local_valid    (bank_word_valid[2 * position + 1]),
       .local_data     (bank_word_data[2 * position + 1]),
+      .scan_en        (scan_en),
       .valid          (south_valid[position + 1]),
       .data           (south_data[position + 1])
     );
@@ -787,6 +810,7 @@ module abingdon_corr
   readout_fifo u_readout_fifo (
     .clk          (clk),
     .rst_n        (region_rst_n[REGION_READOUT]),
+    .scan_en      (scan_en),
     .north_valid  (north_valid[POSITIONS]),
     .north_data   (north_data[POSITIONS]),
     .south_valid  (south_valid[POSITIONS]),

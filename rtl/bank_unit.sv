@@ -11,6 +11,7 @@ module bank_unit
   input  read_command_t         read_command,
   input  bist_broadcast_t       bist,
   input  logic                  port0_fail,
+  input  logic                  scan_en,
   output logic                  word_valid,
   output logic [WORD_WIDTH-1:0] word_data,
   output logic [WORD_WIDTH-1:0] dout0,
@@ -72,6 +73,7 @@ module bank_unit
   logic                     background1_b_q;
   logic                     fail1_q;
   logic                     bist_fail_q;
+  logic                     port1_read_q;
 
   logic                     in_dump;
   logic                     period_latch;
@@ -90,6 +92,12 @@ module bank_unit
   logic                     csb1;
   logic [ADDRESS_WIDTH-1:0] addr1;
   logic [WORD_WIDTH-1:0]    dout1;
+  logic                     request_enable;
+  logic                     request_clk;
+  logic                     read_enable;
+  logic                     read_clk;
+  logic                     march_enable;
+  logic                     march_clk;
 
   // local copy of the period count, offset to this bank
   always_ff @(posedge clk) begin
@@ -152,28 +160,13 @@ module bank_unit
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      readout_left_q <= '0;
       readout_issue_q <= 1'b0;
       readout_latch_q <= 1'b0;
       word_valid_q <= 1'b0;
     end else begin
-      if (read_start) begin
-        readout_left_q <= WINDOW_LAST;
-      end else if (readout_left_q != 5'd0) begin
-        readout_left_q <= readout_left_q - 5'd1;
-      end
       readout_issue_q <= readout_issue;
       readout_latch_q <= readout_issue_q;
       word_valid_q <= readout_latch_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_start) begin
-      readout_half_q <= read_command.half;
-      readout_word_q <= read_command.word + 8'd1;
-    end else begin
-      readout_word_q <= readout_word_q + 8'd1;
     end
   end
 
@@ -186,12 +179,58 @@ module bank_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  // port-1 requests, clocked in read-modify-write reads, readout windows and reset
+  assign request_enable = rmw_read | readout_issue | ~rst_n;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (!rst_n) begin
+      readout_left_q <= '0;
+    end else if (read_start) begin
+      readout_left_q <= WINDOW_LAST;
+    end else if (readout_left_q != 5'd0) begin
+      readout_left_q <= readout_left_q - 5'd1;
+    end
+  end
+
+  always_ff @(posedge request_clk) begin
+    if (read_start) begin
+      readout_half_q <= read_command.half;
+      readout_word_q <= read_command.word + 8'd1;
+    end else begin
+      readout_word_q <= readout_word_q + 8'd1;
+    end
+  end
+
+  always_ff @(posedge request_clk) begin
     func_addr1_q <= readout_issue ? readout_address : {period_half_q, phase_q};
   end
 
-  // read data straight from the macro pin, for the function and the march
+  // read data straight from the macro pin, for the function and the march, clocked after every port-1 read
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port1_read_q <= 1'b0;
+    end else begin
+      port1_read_q <= ~csb1;
+    end
+  end
+
+  assign read_enable = port1_read_q | ~rst_n;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data_q <= dout1;
   end
 
@@ -216,7 +255,18 @@ module bank_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  // march commands and expected data, clocked from each command to the check of its read
+  assign march_enable = bist.command.port0_enable | bist.command.port1_enable | ~bist_csb0_q | ~bist_csb1_q
+                        | check1_a_q | ~rst_n;
+
+  clock_gate u_march_gate (
+    .clk         (clk),
+    .enable      (march_enable),
+    .test_enable (scan_en),
+    .gated_clk   (march_clk)
+  );
+
+  always_ff @(posedge march_clk) begin
     bist_addr0_q <= bist.command.port0_address;
     bist_value0_q <= bist.command.port0_value;
     bist_background_q <= bist.command.background;
@@ -235,16 +285,18 @@ module bank_unit
   assign addr1 = bist_sel_q ? bist_addr1_q : func_addr1_q;
 
   bank_ram u_bank_ram (
-    .clk    (clk),
-    .csb0   (csb0),
-    .web0   (web0),
-    .wmask0 (4'hf),
-    .addr0  (addr0),
-    .din0   (din0),
-    .dout0  (dout0),
-    .csb1   (csb1),
-    .addr1  (addr1),
-    .dout1  (dout1)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb0    (csb0),
+    .web0    (web0),
+    .wmask0  (4'hf),
+    .addr0   (addr0),
+    .din0    (din0),
+    .dout0   (dout0),
+    .csb1    (csb1),
+    .addr1   (addr1),
+    .dout1   (dout1)
   );
 
   // expected data of each march read, aligned with its capture
@@ -260,7 +312,7 @@ module bank_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge march_clk) begin
     port0_value_q <= bist_value0_q;
     port0_odd_q <= bist_addr0_q[0];
     port0_background_q <= bist_background_q;

@@ -3,6 +3,7 @@ module bist_controller
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             bist_en,
   input  logic [BANKS-1:0] bank_fail,
   output logic             hold,
@@ -55,6 +56,11 @@ module bist_controller
   logic [ADDRESS_WIDTH-1:0] neighbour;
   logic                     next_descending;
   march_command_t           march;
+  logic                     result_load;
+  logic                     result_clk;
+  logic                     address_load;
+  logic [ADDRESS_WIDTH-1:0] address_next;
+  logic                     address_clk;
 
   // March C-: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up
   assign descending = (element_q == 3'd3) | (element_q == 3'd4);
@@ -88,12 +94,9 @@ module bist_controller
       timer_q <= '0;
       hold_q <= 1'b0;
       bist_mode_q <= 1'b0;
-      done_q <= 1'b0;
-      pass_q <= '0;
       clear_q <= 1'b0;
       background_q <= 1'b0;
       element_q <= '0;
-      address_q <= '0;
       write_phase_q <= 1'b0;
       command_q <= '0;
     end else begin
@@ -109,8 +112,6 @@ module bist_controller
               state_q <= DRAIN;
               timer_q <= '0;
               hold_q <= 1'b1;
-              done_q <= 1'b0;
-              pass_q <= '0;
             end
           end
           DRAIN: begin
@@ -121,7 +122,6 @@ module bist_controller
               clear_q <= 1'b1;
               background_q <= 1'b0;
               element_q <= '0;
-              address_q <= '0;
               write_phase_q <= 1'b0;
             end
           end
@@ -131,15 +131,11 @@ module bist_controller
               write_phase_q <= 1'b1;
             end else begin
               write_phase_q <= 1'b0;
-              if (!element_done) begin
-                address_q <= descending ? address_q - ADDRESS_WIDTH'(1) : address_q + ADDRESS_WIDTH'(1);
-              end else if (element_q == FINAL_ELEMENT) begin
+              if (element_done && element_q == FINAL_ELEMENT) begin
                 background_q <= 1'b1;
                 element_q <= '0;
-                address_q <= '0;
-              end else begin
+              end else if (element_done) begin
                 element_q <= element_q + 3'd1;
-                address_q <= next_descending ? TOP_ADDRESS : '0;
               end
             end
             if (march_done) begin
@@ -151,8 +147,6 @@ module bist_controller
             timer_q <= timer_q + 6'd1;
             if (timer_q == FINISH_LAST) begin
               state_q <= DONE;
-              done_q <= 1'b1;
-              pass_q <= ~bank_fail;
             end
           end
           // the march's last access is latched two edges after bist_en falls, and the select returns two edges
@@ -171,6 +165,57 @@ module bist_controller
           end
         endcase
       end
+    end
+  end
+
+  // results, cleared on entry and set at the end of the march
+  assign result_load = bist_en & ((state_q == IDLE) | ((state_q == FINISH) & (timer_q == FINISH_LAST)));
+
+  clock_gate u_result_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n || state_q == IDLE) begin
+      done_q <= 1'b0;
+      pass_q <= '0;
+    end else begin
+      done_q <= 1'b1;
+      pass_q <= ~bank_fail;
+    end
+  end
+
+  // march address, loaded at the end of the drain and after the last access at each address
+  assign address_load = bist_en & (((state_q == DRAIN) & (timer_q == DRAIN_LAST))
+                                 | ((state_q == MARCH) & address_done));
+
+  always_comb begin
+    if (state_q != MARCH) begin
+      address_next = '0;
+    end else if (!element_done) begin
+      address_next = descending ? address_q - ADDRESS_WIDTH'(1) : address_q + ADDRESS_WIDTH'(1);
+    end else if (next_descending) begin
+      address_next = TOP_ADDRESS;
+    end else begin
+      address_next = '0;
+    end
+  end
+
+  clock_gate u_address_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || address_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (!rst_n) begin
+      address_q <= '0;
+    end else begin
+      address_q <= address_next;
     end
   end
 

@@ -3,6 +3,7 @@ module config_decoder
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    config_valid,
   input  logic [CONFIG_WIDTH-1:0] config_data,
   input  logic                    apply,
@@ -17,24 +18,39 @@ module config_decoder
 
   logic [LENGTH_WIDTH-1:0] length;
   logic                    in_range;
+  logic                    accept;
+  logic                    setting_clk;
   logic [LENGTH_WIDTH-1:0] length_q;
   logic                    enable_q;
   logic                    reject_q;
 
   assign length = config_data[LENGTH_WIDTH-1:0];
   assign in_range = (length >= MIN_LENGTH) && (length <= MAX_LENGTH);
+  assign accept = config_valid & in_range;
+
+  // the gate also opens in reset, which loads the default setting
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || accept),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk) begin
+    if (!rst_n) begin
+      length_q <= DEFAULT_LENGTH;
+      enable_q <= 1'b1;
+    end else begin
+      length_q <= length;
+      enable_q <= config_data[LENGTH_WIDTH];
+    end
+  end
 
   // a rejection taken at the applying edge is kept for the next boundary
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      length_q <= DEFAULT_LENGTH;
-      enable_q <= 1'b1;
       reject_q <= 1'b0;
     end else begin
-      if (config_valid && in_range) begin
-        length_q <= length;
-        enable_q <= config_data[LENGTH_WIDTH];
-      end
       reject_q <= (config_valid & ~in_range) | (reject_q & ~apply);
     end
   end

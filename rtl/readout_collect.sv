@@ -9,6 +9,7 @@ module readout_collect
   input  logic [WORD_WIDTH-1:0] upstream_data,
   input  logic                  local_valid,
   input  logic [WORD_WIDTH-1:0] local_data,
+  input  logic                  scan_en,
   output logic                  valid,
   output logic [WORD_WIDTH-1:0] data
 );
@@ -17,14 +18,17 @@ module readout_collect
   logic [WORD_WIDTH-1:0] delayed_data;
   logic                  valid_q;
   logic [WORD_WIDTH-1:0] data_q;
+  logic                  data_enable;
+  logic                  data_clk;
 
   // the local word waits one edge for each stage west of here, so every bank has one depth
   if (DELAY == 0) begin : g_direct
     assign delayed_valid = local_valid;
     assign delayed_data = local_data;
   end else begin : g_delay
-    logic [DELAY-1:0]                 line_valid_q;
-    logic [DELAY-1:0][WORD_WIDTH-1:0] line_data_q;
+    logic [DELAY-1:0]      line_valid_q;
+    logic [DELAY-1:0]      entering_valid;
+    logic [WORD_WIDTH-1:0] line_data [DELAY + 1];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -37,15 +41,30 @@ module readout_collect
       end
     end
 
-    always_ff @(posedge clk) begin
-      line_data_q[0] <= local_data;
-      for (int stage = 1; stage < DELAY; stage++) begin
-        line_data_q[stage] <= line_data_q[stage - 1];
+    // each stage of the line is clocked on the valid of the word entering it
+    assign entering_valid = DELAY'({line_valid_q, local_valid});
+    assign line_data[0] = local_data;
+
+    for (genvar stage = 0; stage < DELAY; stage++) begin : g_stage
+      logic                  stage_clk;
+      logic [WORD_WIDTH-1:0] line_data_q;
+
+      clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (entering_valid[stage] | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        line_data_q <= line_data[stage];
       end
+
+      assign line_data[stage + 1] = line_data_q;
     end
 
     assign delayed_valid = line_valid_q[DELAY-1];
-    assign delayed_data = line_data_q[DELAY-1];
+    assign delayed_data = line_data[DELAY];
   end
 
   always_ff @(posedge clk) begin
@@ -56,7 +75,16 @@ module readout_collect
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign data_enable = upstream_valid | delayed_valid | ~rst_n;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     data_q <= delayed_valid ? delayed_data : upstream_data;
   end
 

@@ -3,6 +3,7 @@ module readout_fifo
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  north_valid,
   input  logic [WORD_WIDTH-1:0] north_data,
   input  logic                  south_valid,
@@ -18,8 +19,14 @@ module readout_fifo
 
   localparam int POINTER_WIDTH = $clog2(FIFO_WORDS);
   localparam int ENTRY_WIDTH = WORD_WIDTH + 1;
+  localparam int GROUPS = 4;
+  localparam int GROUP_WORDS = FIFO_WORDS / GROUPS;
+  localparam int GROUP_WIDTH = $clog2(GROUPS);
 
-  logic [ENTRY_WIDTH-1:0]   entry_q [FIFO_WORDS];
+  logic [ENTRY_WIDTH-1:0]   entries [FIFO_WORDS];
+  logic [ENTRY_WIDTH-1:0]   staged [GROUPS];
+  logic                     staged_valid_q;
+  logic [POINTER_WIDTH-1:0] staged_pointer_q;
   logic [POINTER_WIDTH-1:0] write_pointer_q;
   logic [POINTER_WIDTH-1:0] read_pointer_q;
   logic [POINTER_WIDTH:0]   count_q;
@@ -33,11 +40,19 @@ module readout_fifo
   logic                     write_valid;
   logic                     write_last;
   logic [WORD_WIDTH-1:0]    write_data;
+  logic [GROUP_WIDTH-1:0]   write_group;
+  logic [GROUP_WIDTH-1:0]   read_group;
+  logic                     forward;
+  logic [ENTRY_WIDTH-1:0]   head_next;
   logic                     stored;
   logic                     advance;
   logic                     fetch;
   logic                     out_free;
+  logic                     out_load;
   logic [ENTRY_WIDTH-1:0]   out_next;
+  logic                     head_clk;
+  logic                     spare_clk;
+  logic                     out_clk;
 
   // at most one source has a word in any cycle
   assign write_valid = north_valid | south_valid | insert_valid;
@@ -48,19 +63,13 @@ module readout_fifo
 
   // words pass from the array to a head register and then to the output pair (out and spare), which
   // takes the head word only while it has a free place at the start of the cycle. rd_ready then only
-  // chooses whether out holds or loads a word already in a register, so its 4.7 ns path stays short.
+  // decides whether the clock of out opens, so its 4.7 ns path stays short.
   assign stored = count_q != '0;
   assign advance = head_valid_q & ~(out_valid_q & spare_valid_q);
   assign fetch = stored & (~head_valid_q | advance);
   assign out_free = ~out_valid_q | rd_ready;
+  assign out_load = out_free & (spare_valid_q | advance);
   assign out_next = spare_valid_q ? spare_q : head_q;
-
-  // array
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      entry_q[write_pointer_q] <= {write_last, write_data};
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,7 +91,60 @@ module readout_fifo
     end
   end
 
+  // A word waits one edge in the write register of its group of 16 before it enters the array, so a write
+  // data bit drives four registers and each of them 16 words. A fetch of the word written at the last edge
+  // takes it from its write register, so the ports see the same timing as with a direct write.
+  assign write_group = write_pointer_q[POINTER_WIDTH-1 -: GROUP_WIDTH];
+
+  // without reset, because the array takes a word in reset as well
+  always_ff @(posedge clk) begin
+    staged_valid_q <= write_valid;
+    staged_pointer_q <= write_pointer_q;
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic                   stage_clk;
+    logic [ENTRY_WIDTH-1:0] stage_q;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_group == GROUP_WIDTH'(group)),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_q <= {write_last, write_data};
+    end
+
+    assign staged[group] = stage_q;
+
+    for (genvar index = 0; index < GROUP_WORDS; index++) begin : g_word
+      localparam int WORD = group * GROUP_WORDS + index;
+
+      logic                   word_clk;
+      logic [ENTRY_WIDTH-1:0] entry_q;
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (staged_valid_q && staged_pointer_q == POINTER_WIDTH'(WORD)),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        entry_q <= stage_q;
+      end
+
+      assign entries[WORD] = entry_q;
+    end
+  end
+
   // head register, read from the array by the registered pointer
+  assign read_group = read_pointer_q[POINTER_WIDTH-1 -: GROUP_WIDTH];
+  assign forward = staged_valid_q & (staged_pointer_q == read_pointer_q);
+  assign head_next = forward ? staged[read_group] : entries[read_pointer_q];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
@@ -93,10 +155,15 @@ module readout_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      head_q <= entry_q[read_pointer_q];
-    end
+  clock_gate u_head_clock_gate (
+    .clk         (clk),
+    .enable      (fetch),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= head_next;
   end
 
   // output pair: out drives the port, spare holds the word behind it
@@ -110,10 +177,15 @@ module readout_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      spare_q <= head_q;
-    end
+  clock_gate u_spare_clock_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_q <= head_q;
   end
 
   always_ff @(posedge clk) begin
@@ -125,10 +197,17 @@ module readout_fifo
   end
 
   // out loads only a real word, so rd_last and rd_data stay known between frames
-  always_ff @(posedge clk) begin
+  clock_gate u_out_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (!rst_n) begin
       out_q <= '0;
-    end else if (out_free && (spare_valid_q || advance)) begin
+    end else begin
       out_q <= out_next;
     end
   end

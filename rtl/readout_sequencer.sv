@@ -3,6 +3,7 @@ module readout_sequencer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  integration_message_t  message,
   input  logic                  bist_stop,
   input  logic                  word_sent,
@@ -95,6 +96,13 @@ module readout_sequencer
   logic                    trailer_word;
   logic [6:0]              credits;
   logic [5:0]              zero_total;
+  logic                    candidate_clk;
+  logic                    frame_clk;
+  logic                    period_clk;
+  logic                    next_length_clk;
+  logic                    slot_clk;
+  logic                    header_clk;
+  logic                    trailer_clk;
 
   // decision edges, one per bank window
   always_ff @(posedge clk) begin
@@ -139,22 +147,31 @@ module readout_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid_q <= 1'b0;
+    end else if (bist_entry || first_tick) begin
+      candidate_valid_q <= 1'b0;
+    end else if (message.last) begin
+      candidate_valid_q <= 1'b1;
+    end
+  end
+
+  clock_gate u_candidate_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || message.last),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    if (!rst_n) begin
       candidate_number_q <= '0;
       candidate_length_q <= '0;
       candidate_enable_q <= 1'b0;
       candidate_reject_q <= 1'b0;
     end else begin
-      if (bist_entry || first_tick) begin
-        candidate_valid_q <= 1'b0;
-      end else if (message.last) begin
-        candidate_valid_q <= 1'b1;
-      end
-      if (message.last) begin
-        candidate_number_q <= message.number;
-        candidate_length_q <= message.length;
-        candidate_enable_q <= message.enable;
-        candidate_reject_q <= message.reject;
-      end
+      candidate_number_q <= message.number;
+      candidate_length_q <= message.length;
+      candidate_enable_q <= message.enable;
+      candidate_reject_q <= message.reject;
     end
   end
 
@@ -177,72 +194,136 @@ module readout_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_active_q <= 1'b0;
-      slot_q <= '0;
-      frame_number_q <= '0;
-      frame_length_q <= '0;
-      frame_reject_q <= 1'b0;
       frame_zero_q <= 1'b0;
       overrun_q <= 1'b0;
       next_known_q <= 1'b0;
-      next_length_q <= '0;
-      frame_period_q <= '0;
-      header_q <= '0;
-      trailer_overrun_q <= 1'b0;
     end else begin
       if (frame_start) begin
         frame_active_q <= 1'b1;
-        slot_q <= '0;
-        frame_number_q <= candidate_number_q;
-        frame_length_q <= candidate_length_q;
-        frame_reject_q <= candidate_reject_q;
         frame_zero_q <= 1'b0;
         overrun_q <= 1'b0;
         next_known_q <= 1'b0;
-        frame_period_q <= '0;
       end else begin
         if (bist_stop_q && frame_active_q) begin
           frame_zero_q <= 1'b1;
         end
-        if (period_step && frame_active_q && frame_period_q != '1) begin
-          frame_period_q <= frame_period_q + LENGTH_WIDTH'(1);
-        end
         if (message.start && frame_active_q && !next_known_q) begin
           next_known_q <= 1'b1;
-          next_length_q <= message.length;
         end
       end
       if (taken) begin
-        slot_q <= slot + 6'd1;
         if (zero) begin
           overrun_q <= 1'b1;
         end
-        if (first_slot) begin
-          header_q <= {3'b101, reject, drop_count_q, number, length};
-        end
         if (final_slot) begin
           frame_active_q <= 1'b0;
-          trailer_overrun_q <= overrun_q | zero;
         end
       end
     end
   end
 
-  // zero-filled slots of the frame, the last slot's own included in the trailer
+  // settings of the frame
+  clock_gate u_frame_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    if (!rst_n) begin
+      frame_number_q <= '0;
+      frame_length_q <= '0;
+      frame_reject_q <= 1'b0;
+    end else begin
+      frame_number_q <= candidate_number_q;
+      frame_length_q <= candidate_length_q;
+      frame_reject_q <= candidate_reject_q;
+    end
+  end
+
+  // periods since the frame started, saturating
+  clock_gate u_period_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || frame_start || (period_step && frame_active_q && frame_period_q != '1)),
+    .test_enable (scan_en),
+    .gated_clk   (period_clk)
+  );
+
+  always_ff @(posedge period_clk) begin
+    if (!rst_n || frame_start) begin
+      frame_period_q <= '0;
+    end else begin
+      frame_period_q <= frame_period_q + LENGTH_WIDTH'(1);
+    end
+  end
+
+  // length of the integration after the frame's own
+  clock_gate u_next_length_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (!frame_start && message.start && frame_active_q && !next_known_q)),
+    .test_enable (scan_en),
+    .gated_clk   (next_length_clk)
+  );
+
+  always_ff @(posedge next_length_clk) begin
+    if (!rst_n) begin
+      next_length_q <= '0;
+    end else begin
+      next_length_q <= message.length;
+    end
+  end
+
+  // slot and zero-filled slots of the frame, the last slot's own included in the trailer
   assign zero_total = zero_count_q + 6'(zero);
 
-  always_ff @(posedge clk) begin
+  clock_gate u_slot_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || frame_start || taken),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (!rst_n) begin
+      slot_q <= '0;
       zero_count_q <= '0;
+    end else begin
+      slot_q <= taken ? slot + 6'd1 : 6'd0;
+      zero_count_q <= frame_start ? 6'd0 : zero_total;
+    end
+  end
+
+  // header and trailer
+  clock_gate u_header_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (taken && first_slot)),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (!rst_n) begin
+      header_q <= '0;
+    end else begin
+      header_q <= {3'b101, reject, drop_count_q, number, length};
+    end
+  end
+
+  clock_gate u_trailer_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (taken && final_slot)),
+    .test_enable (scan_en),
+    .gated_clk   (trailer_clk)
+  );
+
+  always_ff @(posedge trailer_clk) begin
+    if (!rst_n) begin
+      trailer_overrun_q <= 1'b0;
       trailer_count_q <= '0;
     end else begin
-      if (frame_start) begin
-        zero_count_q <= '0;
-      end else if (taken) begin
-        zero_count_q <= zero_total;
-      end
-      if (taken && final_slot) begin
-        trailer_count_q <= zero_total;
-      end
+      trailer_overrun_q <= overrun_q | zero;
+      trailer_count_q <= zero_total;
     end
   end
 

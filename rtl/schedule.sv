@@ -3,6 +3,7 @@ module schedule
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [LENGTH_WIDTH-1:0] pending_length,
   input  logic                    pending_enable,
   input  logic                    pending_reject,
@@ -44,6 +45,8 @@ module schedule
   logic start;
   logic stepping;
   logic cancel;
+  logic integration_clk;
+  logic remaining_clk;
 
   // boundary is the edge at which the period count returns to 0
   assign boundary = count_q == 8'd255;
@@ -59,12 +62,6 @@ module schedule
       count_q <= 8'd255;
       warmup_q <= 1'b1;
       active_q <= 1'b0;
-      remaining_q <= '0;
-      next_number_q <= '0;
-      number_q <= '0;
-      length_q <= '0;
-      enable_q <= 1'b0;
-      reject_q <= 1'b0;
     end else begin
       count_q <= count_q + 8'd1;
       if (boundary) begin
@@ -75,16 +72,50 @@ module schedule
       end else if (start) begin
         active_q <= 1'b1;
       end
-      if (start) begin
-        remaining_q <= pending_length;
-        number_q <= next_number_q;
-        next_number_q <= next_number_q + 8'd1;
-        length_q <= pending_length;
-        enable_q <= pending_enable;
-        reject_q <= pending_reject;
-      end else if (stepping) begin
-        remaining_q <= remaining_q - LENGTH_WIDTH'(1);
-      end
+    end
+  end
+
+  // integration settings, loaded at its start
+  clock_gate u_integration_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start),
+    .test_enable (scan_en),
+    .gated_clk   (integration_clk)
+  );
+
+  always_ff @(posedge integration_clk) begin
+    if (!rst_n) begin
+      next_number_q <= '0;
+      number_q <= '0;
+      length_q <= '0;
+      enable_q <= 1'b0;
+      reject_q <= 1'b0;
+      half_q <= 1'b0;
+    end else begin
+      number_q <= next_number_q;
+      next_number_q <= next_number_q + 8'd1;
+      length_q <= pending_length;
+      enable_q <= pending_enable;
+      reject_q <= pending_reject;
+      half_q <= next_number_q[0];
+    end
+  end
+
+  // periods left in the integration
+  clock_gate u_remaining_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start || stepping),
+    .test_enable (scan_en),
+    .gated_clk   (remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk) begin
+    if (!rst_n) begin
+      remaining_q <= '0;
+    end else if (start) begin
+      remaining_q <= pending_length;
+    end else begin
+      remaining_q <= remaining_q - LENGTH_WIDTH'(1);
     end
   end
 
@@ -93,7 +124,6 @@ module schedule
     if (!rst_n) begin
       integrating_q <= 1'b0;
       first_q <= 1'b0;
-      half_q <= 1'b0;
       start_q <= 1'b0;
       last_q <= 1'b0;
       end_q <= 1'b0;
@@ -106,9 +136,6 @@ module schedule
       end
       if (boundary) begin
         first_q <= start;
-      end
-      if (start) begin
-        half_q <= next_number_q[0];
       end
       start_q <= start;
       last_q <= stepping & (remaining_q == LENGTH_WIDTH'(2));
