@@ -74,6 +74,20 @@ define release_equivalence
 	  --claim $(RELEASE_CLAIM) --reset rst_n --reset-cycles 2 --work $(5) --threads $(THREADS)
 endef
 
+# Equivalence of one unit of the top with its release RTL, from two edges of rst_n low: the hook of
+# release_equivalence with the claim reset, the proof-only sources in both designs, the named modules kept as
+# boxes compared at their pins, and scan_en added unread to a release top that lacks it. Registers that no
+# reset sets may take their power-up values as chosen after the reset (unset_registers), since they power up
+# arbitrary in both designs. The IxQ sums and holding registers have no reset, and without that key their proof
+# found no answer in 1,146 s.
+# $(1) proof top, $(2) present RTL, $(3) release RTL, $(4) proof-only sources, $(5) boxes, $(6) patches,
+# $(7) work folder
+define unit_equivalence
+	$(PYTHON) tools/hooks/release_equiv.py --top $(1) --rtl $(2) --release $(3) $(addprefix --source ,$(4)) \
+	  $(addprefix --blackbox ,$(5)) $(addprefix --patch ,$(6)) --release-input scan_en --claim reset \
+	  --reset rst_n --reset-cycles 2 --unset-registers chosen_after_reset --work $(7) --threads $(THREADS)
+endef
+
 # the checker's verdict on two designs that differ, which the damaged-input checks look for
 EQUIV_DIFFERENT = NOT-EQUIVALENT (exit 1)
 # the checker's diagnosis line that names a gate whose change can mend the difference

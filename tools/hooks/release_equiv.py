@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Equivalence of a level's RTL with a frozen earlier release of it: gatesyn writes the reference of both and a
-netlist of the present RTL, eqcheck first proves that netlist against its own RTL's reference, then against the
-release's, with scan_en held at 0. Only exit 0 of both passes."""
+"""Equivalence of a level's RTL, or of one unit of it, with a frozen earlier release: gatesyn writes the reference
+of both and a netlist of the present RTL, eqcheck first proves that netlist against its own RTL's reference, then
+against the release's, with scan_en held at 0. Only exit 0 of both passes. Proof-only sources (a wrapper as the
+top, a model of a macro) go into both designs, and the modules named by --blackbox stay boxes whose inputs are
+compared and whose outputs both designs share."""
 
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -28,16 +31,40 @@ def run(command, log, cwd):
         return subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd)
 
 
-def reference(top, sources, target):
+def box_flags(boxes):
+    return [word for box in boxes for word in ("--blackbox", box)]
+
+
+def reference(top, sources, target, boxes):
     command = ["gatesyn", "ref", "--top", top, "--lib", CELL_LIB, "--ignore-assertions", "-o", target,
-               "--findings", target + ".findings"] + sources
+               "--findings", target + ".findings"] + box_flags(boxes) + sources
     log = target + ".log"
     status = run(command, log, ROOT)
     if status != 0 or not os.path.isfile(target):
         fail(f"no reference {target} (exit {status}, {log})")
 
 
-def job(name, golden, top, claim, reset, reset_cycles, threads, budget):
+def add_inputs(path, top, names):
+    """Adds each named input that the reference's top lacks, unread, so that the checker can pair it with the
+    present top's input of that name."""
+    with open(path) as handle:
+        text = handle.read()
+    header = re.search(rf"^module {re.escape(top)}\((.*)\);$", text, re.MULTILINE)
+    if not header:
+        fail(f"no header of module {top} in {path}")
+    ports = [port.strip() for port in header.group(1).split(",")]
+    missing = [name for name in names if name not in ports]
+    if not missing:
+        return []
+    declarations = "".join(f"\n  input {name};\n  wire {name};" for name in missing)
+    text = (text[:header.start()] + f"module {top}({', '.join(ports + missing)});" + declarations
+            + text[header.end():])
+    with open(path, "w") as handle:
+        handle.write(text)
+    return missing
+
+
+def job(name, golden, top, claim, reset, reset_cycles, threads, budget, unset):
     lines = [
         "input_paths:",
         f"  - ['in/{golden}', 'in/{golden}.boxes']",
@@ -52,6 +79,8 @@ def job(name, golden, top, claim, reset, reset_cycles, threads, budget):
         lines += ["mode: replace"]
     else:
         lines += ["mode: reset", f"reset: {{{reset}: 0}}", f"reset_cycles: {reset_cycles}"]
+        if unset:
+            lines += [f"unset_registers: {unset}"]
     lines += [
         "golden_x: free",
         "coarse_cells: true",
@@ -79,7 +108,8 @@ def prove(work, name, text):
         with open(log_path) as handle:
             verdict = "".join(line[line.find("Verdict:"):] for line in handle if "Verdict:" in line).strip()
     print(f"release_equiv: {name}: exit {status}, {seconds:.1f} s; {verdict or 'no verdict in ' + log_path}")
-    return status
+    verdict = verdict.splitlines()[-1][len("Verdict:"):].strip() if verdict else ""
+    return status, verdict
 
 
 def copy_tree(paths, target):
@@ -103,6 +133,14 @@ def main():
     parser.add_argument("--release", nargs="+", required=True, help="frozen RTL of the release, packages first")
     parser.add_argument("--patch", action="append", default=[],
                         help="patch for patch -p1 from the repository root, applied to a copy of the present RTL")
+    parser.add_argument("--source", action="append", default=[],
+                        help="proof-only source, added after the RTL to both designs and never patched")
+    parser.add_argument("--blackbox", action="append", default=[],
+                        help="module kept as a box in both designs, its inputs compared and its outputs shared")
+    parser.add_argument("--release-input", action="append", default=[],
+                        help="input of the present top that the release's top lacks, added to it unread")
+    parser.add_argument("--unset-registers", choices=("fixed", "chosen_after_reset"),
+                        help="claim reset: what registers that no reset sets may power up as")
     parser.add_argument("--claim", choices=CLAIMS, default="paired")
     parser.add_argument("--reset", default="rst_n", help="active-low synchronous reset of the claim reset")
     parser.add_argument("--reset-cycles", type=int, default=2)
@@ -111,7 +149,7 @@ def main():
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget of each proof in seconds")
     options = parser.parse_args()
 
-    for path in options.rtl + options.release + options.patch:
+    for path in options.rtl + options.release + options.patch + options.source:
         if not os.path.isfile(path):
             fail(f"no such file: {path}")
     work = os.path.realpath(options.work)
@@ -134,28 +172,37 @@ def main():
                                      stdout=handle, stderr=subprocess.STDOUT)
         if status != 0:
             fail(f"{patch} does not apply to the present RTL ({log})")
-    release = [os.path.abspath(path) for path in options.release]
+    extra = [os.path.abspath(path) for path in options.source]
+    sources += extra
+    release = [os.path.abspath(path) for path in options.release] + extra
 
     # references of both and a netlist of the present RTL
-    reference(options.top, sources, os.path.join(inputs, "present.v"))
-    reference(options.top, release, os.path.join(inputs, "release.v"))
+    start = time.monotonic()
+    reference(options.top, sources, os.path.join(inputs, "present.v"), options.blackbox)
+    reference(options.top, release, os.path.join(inputs, "release.v"), options.blackbox)
+    added = add_inputs(os.path.join(inputs, "release.v"), options.top, options.release_input)
+    if added:
+        print(f"release_equiv: added to the release's {options.top}, unread: {' '.join(added)}")
     command = ["gatesyn", "--top", options.top, "--lib", CELL_LIB, "--period", "10000", "--same-polarity",
                "--registers", "keep", "--reset", options.reset, "--provable", "--ignore-assertions",
                "--threads", str(options.threads), "--stages", os.path.join(inputs, "stages"),
-               "-o", os.path.join(inputs, "netlist.v")]
+               "-o", os.path.join(inputs, "netlist.v")] + box_flags(options.blackbox)
     status = run(command + sources, os.path.join(work, "synthesis.log"), ROOT)
     if status != 0:
         fail(f"synthesis of the present RTL failed (exit {status}, {work}/synthesis.log)")
 
     # the netlist is the present RTL, from any power-up
-    status = prove(work, "netlist", job("netlist", "present.v", options.top, "replace", None, 0, options.threads,
-                                        options.budget))
+    status, _ = prove(work, "netlist", job("netlist", "present.v", options.top, "replace", None, 0,
+                                           options.threads, options.budget, None))
     if status != 0:
         fail(f"the netlist is not proved equal to the present RTL (exit {status})")
 
     # the netlist against the release
-    status = prove(work, "release", job("release", "release.v", options.top, options.claim, options.reset,
-                                        options.reset_cycles, options.threads, options.budget))
+    status, verdict = prove(work, "release", job("release", "release.v", options.top, options.claim, options.reset,
+                                                 options.reset_cycles, options.threads, options.budget,
+                                                 options.unset_registers))
+    print(f"release_equiv: {options.top}: {verdict.split(':')[0] if verdict else 'no verdict'}, "
+          f"{time.monotonic() - start:.1f} s in all")
     sys.exit(status)
 
 
