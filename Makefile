@@ -91,6 +91,14 @@ synth-engine-units: synth-engine
 	  --report build/$(ENGINE)/synth/report.txt --scan-swap build/$(ENGINE)/reports/scan_swap.txt \
 	  --output runs/engine_units.txt
 
+# activity of the engine accumulators' bits and the open rate of an upper-bit gate at each split point, from
+# the workload run of the RTL
+.PHONY: accumulator-activity
+accumulator-activity:
+	@mkdir -p build/sim
+	$(PYTHON) scripts/accumulator_activity.py --simulator "$(SIM_CMD)" --log build/sim/accumulator_activity.log \
+	  --output runs/accumulator_activity.txt
+
 # The engine at LAGS 4 to 7: a copy of the RTL with LAGS changed, synthesized as the engine is, beside the
 # routed LAGS 3 build, gives the engine outline, die and placed size that each would need.
 .PHONY: size-by-lags
@@ -261,6 +269,9 @@ routed-images: views-engine route-top
 	@QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) BUILD_DIR=build/$(TOP) STAGE=final CLOCK=1 \
 	  openroad -no_init -no_splash -exit flow/image.tcl > build/$(TOP)/reports/image_clock.log 2>&1 \
 	  || { tail -n 20 build/$(TOP)/reports/image_clock.log; exit 1; }
+	@QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) BUILD_DIR=build/$(TOP) STAGE=final GATES=1 \
+	  openroad -no_init -no_splash -exit flow/image.tcl > build/$(TOP)/reports/image_gates.log 2>&1 \
+	  || { tail -n 20 build/$(TOP)/reports/image_gates.log; exit 1; }
 
 # equivalence of the synthesized netlists with the RTL
 equiv-engine: synth-engine
@@ -334,6 +345,47 @@ prove-engine-release-bad:
 	    && grep -q '$(EQUIV_DIFFERENT)' $(PROOF_DIR)/$$case/release.log || exit 1; \
 	done
 	@echo "both changed copies of the engine are found not equivalent to release 1.0"
+
+# Every unit of the top that takes a clock gate is proved equal at its ports to release 1.3, from reset. A unit
+# with a wrapper UNIT_observed.sv in tests/cases/unit_proofs is proved through it, and the SRAM model there
+# stands for the macro in both designs. The bank unit is proved by prove-bank-unit, since the checker finds no
+# relation between its registers and gives no answer. Each unit has its own folder and one line of result, and the target
+# fails at its end if any unit failed.
+.PHONY: prove-units prove-units-bad
+UNIT_PROOFS += port0_capture
+UNIT_PROOFS += readout_collect
+UNIT_PROOFS += readout_fifo
+UNIT_PROOFS += ixq_accumulator
+UNIT_PROOFS += config_decoder
+UNIT_PROOFS += readout_sequencer
+UNIT_PROOFS += schedule
+UNIT_PROOFS += bist_controller
+
+UNIT_PROOF_DIR = $(PROOF_DIR)/units
+UNIT_PROOF_SOURCES = $(wildcard tests/cases/unit_proofs/*.sv)
+UNIT_PROOF_BOXES = sram_request_box
+UNIT_RELEASE_RTL = $(addprefix tests/cases/release_1.3/,$(TOP_RTL))
+UNIT_TOPS = $(foreach unit,$(UNIT_PROOFS),$(unit):$(if $(wildcard tests/cases/unit_proofs/$(unit)_observed.sv),$(unit)_observed,$(unit)))
+
+prove-units:
+	@mkdir -p $(UNIT_PROOF_DIR)
+	@failed=; for pair in $(UNIT_TOPS); do \
+	  unit=$${pair%%:*}; top=$${pair#*:}; \
+	  $(call unit_equivalence,$$top,$(TOP_RTL),$(UNIT_RELEASE_RTL),$(UNIT_PROOF_SOURCES),$(UNIT_PROOF_BOXES),,$(UNIT_PROOF_DIR)/$$unit) \
+	    > $(UNIT_PROOF_DIR)/$$unit.txt 2>&1 || failed="$$failed $$unit"; \
+	  echo "$$unit: $$(tail -n 1 $(UNIT_PROOF_DIR)/$$unit.txt)"; \
+	done; \
+	test -z "$$failed" || { echo "unit proofs failed:$$failed"; exit 1; }
+
+# A collection stage whose gate opens one cycle late must be found not equivalent.
+UNIT_BAD = collect_stage_late_open
+
+prove-units-bad:
+	@mkdir -p $(UNIT_PROOF_DIR)
+	@! $(call unit_equivalence,readout_collect_observed,$(TOP_RTL),$(UNIT_RELEASE_RTL),$(UNIT_PROOF_SOURCES),$(UNIT_PROOF_BOXES),tests/cases/$(UNIT_BAD).patch,$(UNIT_PROOF_DIR)/$(UNIT_BAD)) \
+	  > $(UNIT_PROOF_DIR)/$(UNIT_BAD).txt 2>&1
+	@grep -q '$(EQUIV_DIFFERENT)' $(UNIT_PROOF_DIR)/$(UNIT_BAD)/release.log
+	@echo "a collection stage whose gate opens one cycle late is found not equivalent to release 1.3"
 
 # The top's read capture rule reads its routed DEF, the other rules the placed one.
 check-floorplan:
@@ -688,7 +740,7 @@ equiv-layout-engine-bad:
 CI_SETUP = check-tools lock check-map lint check-lag-product
 # phase 1: the RTL's checks and proofs beside the layout of both levels
 CI_RTL = design-engine design-top prove-header18 prove-header18-bad prove-engine-release prove-engine-release-bad \
-         prove-row-clock prove-upper-clock check-bank-gate-bad
+         prove-row-clock prove-upper-clock check-bank-gate-bad prove-units prove-units-bad
 CI_LAYOUT = check-sram-lef place-engine place-top route-engine route-top views-engine gds-engine check-route \
             check-route-spoil
 # phase 2: sign-off's routed checks beside the own checks on the routed levels

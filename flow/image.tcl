@@ -7,8 +7,8 @@ if {[info exists ::env(STAGE)]} {
     set stage $::env(STAGE)
 }
 set clock [info exists ::env(CLOCK)]
-set eco [info exists ::env(ECO_PREFIX)]
-set image $root/doc/images/${level}_[expr {$eco ? "eco_east" : $clock ? "clock" : $stage eq "final" ? "routed" : "placed"}].png
+set gates [info exists ::env(GATES)]
+set image $root/doc/images/${level}_[expr {$gates ? "clock_gates" : $clock ? "clock" : $stage eq "final" ? "routed" : "placed"}].png
 if {[info exists ::env(IMAGE)]} {
     set image [file normalize $::env(IMAGE)]
 }
@@ -104,34 +104,27 @@ if {$clock} {
         }
     }
 }
-# The ECO picture shows the east strip around the cells that the ECO added: the prefixed gates and the new
-# registers in red, the registers whose D pin it changed in yellow, the rest of the readout in cyan.
-if {$eco} {
+# The gate picture shows the bank port gates in red, every other clock gate and its copies in yellow and the
+# registers behind them in cyan.
+if {$gates} {
     set colour {}
     set front {}
-    set box_x {}
-    set box_y {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[string match $::env(ECO_PREFIX)* $name] || [regexp $::env(ECO_REGISTERS) $name]} {
-            dict set colour $name 4
-            lassign [$inst getLocation] x y
-            lappend box_x $x
-            lappend box_y $y
-        } elseif {[regexp $::env(ECO_CHANGED) $name]} {
-            dict set colour $name 1
-        } elseif {[string match u_readout_* $name] && [is_register [$inst getMaster]]} {
-            dict set colour $name 2
+        if {![regexp {dlclkp} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        set bank_port 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set bank_port 1
+            } elseif {[$iterm isInputSignal]} {
+                dict set colour [[$iterm getInst] getName] 2
+            }
         }
+        dict set colour [$inst getName] [expr {$bank_port ? 4 : 1}]
     }
-    if {![llength $box_x]} {
-        error "no cell of the ECO in $build_dir/$stage.def"
+    if {![dict size $colour]} {
+        error "no clock gate in $build_dir/$stage.def"
     }
-    set units [$block getDbUnitsPerMicron]
-    set centre_y [expr {([tcl::mathfunc::min {*}$box_y] + [tcl::mathfunc::max {*}$box_y]) / 2.0 / $units}]
-    set die [$block getDieArea]
-    set zoom [list [expr {[$die xMax] / double($units) - 160.0}] [expr {$centre_y - 160.0}] \
-        [expr {[$die xMax] / double($units)}] [expr {$centre_y + 160.0}]]
 }
 while {[llength $front]} {
     set next {}
@@ -175,7 +168,7 @@ gui::show {
         gui::set_display_controls $control visible $visible
     }
     # A routed level shows its upper metal over the cells: the signal wiring and the supply straps.
-    if {$stage eq "final" && !$eco} {
+    if {$stage eq "final" && !$gates} {
         foreach layer $wiring_layers {
             gui::set_display_controls Layers/$layer visible true
         }
@@ -184,10 +177,6 @@ gui::show {
         }
         gui::set_display_controls Misc/Instances/Blockages visible false
     }
-    if {$eco} {
-        save_image -area $zoom -width [expr {2 * $width}] $drawing
-    } else {
-        save_image -width [expr {2 * $width}] $drawing
-    }
+    save_image -width [expr {2 * $width}] $drawing
 } false
 exec magick $drawing -filter Box -resize ${width}x -colors 32 -strip PNG8:$image
