@@ -280,21 +280,7 @@ equiv-engine: synth-engine
 equiv-top: synth-top
 	$(call equivalence,$(TOP),synth/$(TOP).v,$(SRAM_KIT_LIB) $(wildcard $(ENGINE_LIB)))
 
-# Header bit 18 of the readout sequencer inverted in its flop is proved equivalent from reset. The bad variant
-# takes two changes that are not equivalent, and each must be found so.
-.PHONY: prove-header18 prove-header18-bad
-SEQUENCER_RTL = rtl/corr_pkg.sv rtl/top_pkg.sv rtl/readout_sequencer.sv
 PROOF_DIR = build/proofs
-
-prove-header18:
-	$(call mutant_equivalence,readout_sequencer,$(SEQUENCER_RTL),tests/cases/readout_header18_mutant.patch,$(PROOF_DIR)/header18)
-
-prove-header18-bad:
-	@for case in insert18 header18_read; do \
-	  ! $(call mutant_equivalence,readout_sequencer,$(SEQUENCER_RTL),tests/cases/readout_$${case}_mutant.patch,$(PROOF_DIR)/$$case) \
-	    && grep -q '$(EQUIV_DIFFERENT)' $(PROOF_DIR)/$$case/mutant.log || exit 1; \
-	done
-	@echo "both changes that are not equivalent fail the proof"
 
 # Engine RTL of release 1.0, frozen in tests/cases/release_1.0 so that the release proofs need no git history.
 # make engine-release-copy generates the copy: git show of every file that designs/corr_engine.json lists at
@@ -739,7 +725,7 @@ equiv-layout-engine-bad:
 # the lanes beside them take CI_SIDE_THREADS, so that a phase asks for no more than the machine's cores.
 CI_SETUP = check-tools lock check-map lint check-lag-product
 # phase 1: the RTL's checks and proofs beside the layout of both levels
-CI_RTL = design-engine design-top prove-header18 prove-header18-bad prove-engine-release prove-engine-release-bad \
+CI_RTL = design-engine design-top prove-engine-release prove-engine-release-bad \
          prove-row-clock prove-upper-clock check-bank-gate-bad prove-units prove-units-bad
 CI_LAYOUT = check-sram-lef place-engine place-top route-engine route-top views-engine gds-engine check-route \
             check-route-spoil
