@@ -51,13 +51,6 @@ define equivalence_layout
 	  $(addprefix --blackbox ,$(5)) --hints build/$(1)/synth/stages --work $(6) --threads $(THREADS) $(7)
 endef
 
-# Sequential equivalence of a module with a mutated copy, from one edge of its reset with every other input
-# free: the hook proves a netlist of the copy against the copy, then against the module in mode reset.
-# $(1) module, $(2) RTL with the module's own file last, $(3) patch, $(4) work folder
-define mutant_equivalence
-	$(PYTHON) tools/hooks/mutant_equiv.py --module $(1) --rtl $(2) --mutation $(3) --work $(4) --threads $(THREADS)
-endef
-
 # Equivalence of a level's RTL with a frozen release of it: the hook synthesizes the present RTL (a copy,
 # changed by the patches if any), proves that netlist against the present RTL from any power-up, then against
 # the release's reference with scan_en held at 0; only exit 0 of both passes.
@@ -90,8 +83,6 @@ endef
 
 # the checker's verdict on two designs that differ, which the damaged-input checks look for
 EQUIV_DIFFERENT = NOT-EQUIVALENT (exit 1)
-# the checker's diagnosis line that names a gate whose change can mend the difference
-EQUIV_SUSPECT = diagnosis: suspect:
 
 # commands that the steps above need on PATH
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
