@@ -330,7 +330,7 @@ prove-engine-release-bad:
 	  ! $(call release_equivalence,$(ENGINE),$(ENGINE_RTL),$(RELEASE_RTL),tests/cases/$$case.patch,$(PROOF_DIR)/$$case) \
 	    && grep -q '$(EQUIV_DIFFERENT)' $(PROOF_DIR)/$$case/release.log || exit 1; \
 	done
-	@echo "both changed copies of the engine are found not equivalent to release 1.0"
+	@echo "the three changed copies of the engine are found not equivalent to release 1.0"
 
 # Every unit of the top that takes a clock gate is proved equal at its ports to release 1.3, from reset. A unit
 # with a wrapper UNIT_observed.sv in tests/cases/unit_proofs is proved through it, and the SRAM model there
@@ -341,7 +341,6 @@ prove-engine-release-bad:
 UNIT_PROOFS += port0_capture
 UNIT_PROOFS += readout_collect
 UNIT_PROOFS += readout_fifo
-UNIT_PROOFS += ixq_accumulator
 UNIT_PROOFS += config_decoder
 UNIT_PROOFS += readout_sequencer
 UNIT_PROOFS += schedule

@@ -265,7 +265,6 @@ module abingdon_corr
   ixq_accumulator u_ixq_accumulator (
     .clk               (clk),
     .rst_n             (region_rst_n[REGION_WEST]),
-    .scan_en           (scan_en),
     .word_valid        (word_valid),
     .word_flag         (word_flag),
     .word_data         (word_data),

@@ -3,7 +3,6 @@ module ixq_accumulator
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    scan_en,
   input  logic                    word_valid,
   input  logic                    word_flag,
   input  logic [INPUT_WIDTH-1:0] word_data,
@@ -17,7 +16,7 @@ module ixq_accumulator
   logic signed [4:0]     product [RECEIVERS];
   logic signed [4:0]     product_q [RECEIVERS];
   logic [WORD_WIDTH-1:0] sum_q [RECEIVERS];
-  logic [WORD_WIDTH-1:0] holding [RECEIVERS];
+  logic [WORD_WIDTH-1:0] holding_q [RECEIVERS];
   logic [RECEIVERS-1:0]  restart_q;
   logic                  finish_q;
   logic                  sending_q;
@@ -67,26 +66,10 @@ module ixq_accumulator
       end else begin
         sum_q[receiver] <= sum_q[receiver] + WORD_WIDTH'(product_q[receiver]);
       end
+      if (finish_q) begin
+        holding_q[receiver] <= sum_q[receiver];
+      end
     end
-  end
-
-  // holding registers, one clock gate per receiver
-  for (genvar receiver = 0; receiver < RECEIVERS; receiver++) begin : g_holding
-    logic                  holding_clk;
-    logic [WORD_WIDTH-1:0] holding_q;
-
-    clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (finish_q),
-      .test_enable (scan_en),
-      .gated_clk   (holding_clk)
-    );
-
-    always_ff @(posedge holding_clk) begin
-      holding_q <= sum_q[receiver];
-    end
-
-    assign holding[receiver] = holding_q;
   end
 
   // sixteen words into the collection
@@ -110,7 +93,7 @@ module ixq_accumulator
   end
 
   always_ff @(posedge clk) begin
-    out_data_q <= holding[index_q];
+    out_data_q <= holding_q[index_q];
   end
 
   assign out_valid = out_valid_q;
