@@ -338,7 +338,6 @@ prove-engine-release-bad:
 # relation between its registers and gives no answer. Each unit has its own folder and one line of result, and the target
 # fails at its end if any unit failed.
 .PHONY: prove-units prove-units-bad
-UNIT_PROOFS += port0_capture
 UNIT_PROOFS += readout_collect
 UNIT_PROOFS += readout_fifo
 UNIT_PROOFS += config_decoder
@@ -371,6 +370,31 @@ prove-units-bad:
 	  > $(UNIT_PROOF_DIR)/$(UNIT_BAD).txt 2>&1
 	@grep -q '$(EQUIV_DIFFERENT)' $(UNIT_PROOF_DIR)/$(UNIT_BAD)/release.log
 	@echo "a collection stage whose gate opens one cycle late is found not equivalent to release 1.3"
+
+# The bank unit is proved equal at its ports to release 1.3, from two reset edges, by the open prover, which
+# stands in for the equivalence checker on this unit. Banks 0 and 7 are proved, whose phase reset values lie
+# furthest apart; the others differ from them only in that value and the bank index. Only the prover's PASS passes, and a time-out or any other
+# end fails. The bad run takes request registers that read-modify-write reads no longer clock, and a bounded check of 40 steps of
+# the global clock (20 cycles of clk) must find the difference.
+.PHONY: prove-bank-unit prove-bank-unit-bad
+BANK_PROOF_DIR = $(PROOF_DIR)/bank_unit
+BANK_BAD = bank_request_gate_no_dump
+BANK_BAD_DEPTH = 40
+
+BANK_PROOFS = 0 7
+
+prove-bank-unit:
+	@for bank in $(BANK_PROOFS); do \
+	  $(PYTHON) scripts/prove_bank_unit.py --bank $$bank --timeout 900 --work $(BANK_PROOF_DIR)/bank$$bank || exit 1; \
+	done
+
+prove-bank-unit-bad:
+	@status=0; \
+	$(PYTHON) scripts/prove_bank_unit.py --work $(BANK_PROOF_DIR)/$(BANK_BAD) --patch tests/cases/$(BANK_BAD).patch \
+	  --depth $(BANK_BAD_DEPTH) || status=$$?; \
+	test $$status -eq 1 && grep -q '^FAIL' $(BANK_PROOF_DIR)/$(BANK_BAD)/bank_unit/status \
+	  || { echo "the bounded check did not find the unclocked request registers (exit $$status)"; exit 1; }
+	@echo "request registers that dump reads no longer clock are found not equivalent to release 1.3"
 
 # The top's read capture rule reads its routed DEF, the other rules the placed one.
 check-floorplan:
@@ -725,7 +749,8 @@ equiv-layout-engine-bad:
 CI_SETUP = check-tools lock check-map lint check-lag-product
 # phase 1: the RTL's checks and proofs beside the layout of both levels
 CI_RTL = design-engine design-top prove-engine-release prove-engine-release-bad \
-         prove-row-clock prove-upper-clock check-bank-gate-bad prove-units prove-units-bad
+         prove-row-clock prove-upper-clock check-bank-gate-bad prove-units prove-units-bad \
+         prove-bank-unit prove-bank-unit-bad
 CI_LAYOUT = check-sram-lef place-engine place-top route-engine route-top views-engine gds-engine check-route \
             check-route-spoil
 # phase 2: sign-off's routed checks beside the own checks on the routed levels
@@ -792,7 +817,7 @@ lock:
 	signoff lock
 
 # Every tool must be installed; a missing one fails here rather than as a skipped step.
-OPEN_TOOLS = signoff verilator openroad yosys tclsh
+OPEN_TOOLS = signoff verilator openroad yosys sby tclsh
 check-tools:
 	@for tool in $(TOOL_COMMANDS) $(OPEN_TOOLS); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \

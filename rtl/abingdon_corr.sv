@@ -513,7 +513,6 @@ module abingdon_corr
     .odd        (port0_odd[0]),
     .background (port0_background[0]),
     .clear      (port0_clear[0]),
-    .scan_en    (scan_en),
     .fail       (port0_fail[0])
   );
 
@@ -549,7 +548,6 @@ module abingdon_corr
     .odd        (port0_odd[1]),
     .background (port0_background[1]),
     .clear      (port0_clear[1]),
-    .scan_en    (scan_en),
     .fail       (port0_fail[1])
   );
 
@@ -585,7 +583,6 @@ module abingdon_corr
     .odd        (port0_odd[2]),
     .background (port0_background[2]),
     .clear      (port0_clear[2]),
-    .scan_en    (scan_en),
     .fail       (port0_fail[2])
   );
 
@@ -621,7 +618,6 @@ module abingdon_corr
     .odd        (port0_odd[3]),
     .background (port0_background[3]),
     .clear      (port0_clear[3]),
-    .scan_en    (scan_en),
     .fail       (port0_fail[3])
   );
 
@@ -657,7 +653,6 @@ module abingdon_corr
     .odd        (port0_odd[4]),
     .background (port0_background[4]),
     .clear      (port0_clear[4]),
-    .scan_en    (scan_en),
     .fail       (port0_fail[4])
   );
 
@@ -693,7 +688,6 @@ module abingdon_corr
     .odd        (port0_odd[5]),
     .background (port0_background[5]),
     .clear      (port0_clear[5]),
-    .scan_en    (scan_en),
     .fail       (port0_fail[5])
   );
 
@@ -729,7 +723,6 @@ module abingdon_corr
     .odd        (port0_odd[6]),
     .background (port0_background[6]),
     .clear      (port0_clear[6]),
-    .scan_en    (scan_en),
     .fail       (port0_fail[6])
   );
 
@@ -765,7 +758,6 @@ module abingdon_corr
     .odd        (port0_odd[7]),
     .background (port0_background[7]),
     .clear      (port0_clear[7]),
-    .scan_en    (scan_en),
     .fail       (port0_fail[7])
   );
 

@@ -73,7 +73,6 @@ module bank_unit
   logic                     background1_b_q;
   logic                     fail1_q;
   logic                     bist_fail_q;
-  logic                     port1_read_q;
 
   logic                     in_dump;
   logic                     period_latch;
@@ -94,8 +93,6 @@ module bank_unit
   logic [WORD_WIDTH-1:0]    dout1;
   logic                     request_enable;
   logic                     request_clk;
-  logic                     read_enable;
-  logic                     read_clk;
   logic                     march_enable;
   logic                     march_clk;
 
@@ -212,25 +209,10 @@ module bank_unit
     func_addr1_q <= readout_issue ? readout_address : {period_half_q, phase_q};
   end
 
-  // read data straight from the macro pin, for the function and the march, clocked after every port-1 read
+  // Read data straight from the macro pin, for the function and the march. The capture flops stay on the free
+  // clock: they stand in a row along the macro's edge, where a gate of their own came far later than the
+  // registers beside it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port1_read_q <= 1'b0;
-    end else begin
-      port1_read_q <= ~csb1;
-    end
-  end
-
-  assign read_enable = port1_read_q | ~rst_n;
-
-  clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_enable),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
     read_data_q <= dout1;
   end
 

@@ -9,7 +9,6 @@ module port0_capture
   input  logic                  odd,
   input  logic                  background,
   input  logic                  clear,
-  input  logic                  scan_en,
   output logic                  fail
 );
 
@@ -19,24 +18,13 @@ module port0_capture
   logic                  odd_q;
   logic                  background_q;
   logic                  fail_q;
-  logic                  capture_enable;
-  logic                  capture_clk;
 
-  // read data straight from the macro pin, clocked only after a march read of port 0
-  assign capture_enable = check | ~rst_n;
-
-  clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (capture_enable),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
+  // read data straight from the macro pin
+  always_ff @(posedge clk) begin
     capture_q <= dout0;
   end
 
-  always_ff @(posedge capture_clk) begin
+  always_ff @(posedge clk) begin
     value_q <= value;
     odd_q <= odd;
     background_q <= background;
