@@ -1,12 +1,15 @@
 # floorplan
 # South to north: edge strip, bank, inner channel, engine, inner channel, bank, edge strip. West to east: side
 # strip, four engines with three channels, side strip. The engine's outline comes from its own floorplan. The
-# row is 70 + 4 x 703.34 + 3 x 40.02 + 70 = 3,074.2 um wide, so at 1.6:1 the die is about 1,921 um tall, and
-# the stack 2 x (45 + 416.54) + 546.72 leaves two inner channels of about 226 um, against at least 95.
-set die_aspect 1.6
+# row is 100 + 4 x 703.34 + 3 x 40.02 + 70 = 3,104.1 um wide, and the stack 2 x (45 + 416.54) + 560.32 leaves
+# two inner channels of about 221 um, against at least 95. The west strip holds the input stage and the IxQ
+# accumulator, and at 70 um its routes overflowed beside the first engine once the clock gates of the IxQ
+# holding registers were copied along it. The aspect of 1.614 keeps the die 1,923.04 um tall, where the met5 mesh clears the
+# ends of the banks' supply pins; at 1.6 a 90-um strip gave a die 1,931.2 um tall, and the mesh lacked 47 vias.
+set die_aspect 1.614
+set west_strip 100.0
 set edge_strip 45.0
 set min_inner_channel 95.0
-set west_strip 70.0
 set east_strip 70.0
 set engine_channel 40.0
 set core_margin_x 2.76
@@ -84,6 +87,11 @@ set max_routing_layer met5
 # room for the largest flop of its kind.
 set capture_reach 30.0
 
+# Each bank port's clock gate is fixed on the free site nearest its clock pin, at most this far from it. The
+# gaps between banks have no rows, so a clk0 pin, 41.7 um from the bank's outer edge, has its gate in the
+# die-edge strip.
+set port_gate_reach 60.0
+
 # clock tree
 # The tree reaches the top's registers, both clock pins of every bank and the engines' clock pins, which it
 # reaches earlier by the insertion delay that each engine's timing view gives. The sink slew is held below the
@@ -93,6 +101,12 @@ set clock_max_skew 0.15
 set clock_cluster_diameter 150
 set clock_sink_slew 0.15
 set clock_stray_distance 1000
+
+# A clock gate drives at most this many registers, whose clock pins span at most this much, width and height
+# together; a gate with more, or more spread, is copied, and no copy drives fewer than the least count.
+set clock_gate_spread 150.0
+set clock_gate_registers 32
+set clock_gate_least 8
 set cts_setup_margin 0.0
 set cts_hold_margin 0.05
 

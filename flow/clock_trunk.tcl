@@ -61,6 +61,18 @@ proc clock_stage {name x y feed} {
     return $net
 }
 
+# the bank clock pin behind a port's clock gate, as the pin and the bank, or the sink itself
+proc bank_clock_pin {iterm} {
+    set inst [$iterm getInst]
+    if {[regexp {dlclkp} [[$inst getMaster] getName]]} {
+        foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+            if {![[[$load getInst] getMaster] isBlock]} continue
+            return [list [[$load getMTerm] getName] [$load getInst]]
+        }
+    }
+    return [list [[$iterm getMTerm] getName] $inst]
+}
+
 # one of the banks whose clk0 pin stands beside the west strip
 proc west_bank {inst} {
     foreach bank $::clock_west_banks {
@@ -130,12 +142,12 @@ proc build_clock_trunk {} {
     set west {}
     foreach iterm [$clock_net getITerms] {
         set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
+        lassign [bank_clock_pin $iterm] pin bank
         lassign [box_centre [$iterm getBBox]] x y
         set side [expr {$y > $middle ? "north" : "south"}]
         if {[[$inst getMaster] getName] eq $engine_cell} {
             set group engine[lsearch -exact $engines $inst]
-        } elseif {$x < $west_edge || ($pin eq "clk0" && [west_bank $inst])} {
+        } elseif {$x < $west_edge || ($pin eq "clk0" && [west_bank $bank])} {
             lappend west [list $y $iterm]
             continue
         } else {
@@ -269,22 +281,29 @@ proc build_clock_trunk {} {
     }]
 }
 
-# mean clock arrival at a sample of the registers behind a driver, at one corner
+# mean clock arrival at a sample of the registers and bank clock pins behind a driver, at one corner
+# The walk passes through clock gates, so that a group of gated registers, or of bank port gates alone, counts
+# with the arrival at the pins behind them.
 proc driver_arrival {driver corner} {
+    global sram
     set pins {}
     set nets [list [[$driver findITerm $::clock_trunk_output] getNet]]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            if {[$master isBlock]} continue
-            if {[is_register $master]} {
-                if {![regexp {sdlclkp|dlclkp} [$master getName]]} {
-                    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-                }
+            if {[$master getName] eq $sram} {
+                lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+            } elseif {[$master isBlock]} {
+                continue
+            } elseif {[regexp {sdlclkp|dlclkp} [$master getName]]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[is_register $master]} {
+                lappend pins [$inst getName]/[[$iterm getMTerm] getName]
             } elseif {[$inst getFirstOutput] ne "NULL"} {
                 lappend nets [[$inst getFirstOutput] getNet]
             }

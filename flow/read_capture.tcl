@@ -157,3 +157,99 @@ proc report_read_capture {stage} {
     }
     close $report
 }
+
+# the clock gate that drives a bank's clock pin, if any
+proc port_gate {pin} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {dlclkp} [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Each bank port's clock gate goes to the free site nearest its clock pin and is fixed there, so that the
+# gated clock wire stays a few microns long. Like the capture flops, a gate may stand in a macro's halo.
+proc place_port_gates {reach report} {
+    global sram
+    set block [ord::get_db_block]
+    set taken {}
+    set macros {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            continue
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set reach [dbu $reach]
+    set farthest 0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $sram} continue
+        foreach name {clk0 clk1} {
+            set pin [$inst findITerm $name]
+            set gate [port_gate $pin]
+            if {$gate eq ""} {
+                error "[$inst getName] $name is not driven by a clock gate"
+            }
+            set pin_box [$pin getBBox]
+            set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set width [[$gate getMaster] getWidth]
+            set best {}
+            foreach row [$block getRows] {
+                set box [$row getBBox]
+                set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set gap [expr {abs($row_y - $pin_y)}]
+                if {$gap > $reach} continue
+                set site [[$row getSite] getWidth]
+                set spans [expr {[dict exists $taken [$box yMin]] ? [dict get $taken [$box yMin]] : {}}]
+                set start [expr {[$box xMin] + ($pin_x - $width / 2 - [$box xMin]) / $site * $site}]
+                for {set step 0} {$step * $site <= $reach} {incr step} {
+                    if {[llength $best] && $step * $site + $gap > [lindex $best 0]} break
+                    foreach x [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
+                        if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+                        set cost [expr {abs($x + $width / 2 - $pin_x) + $gap}]
+                        if {[llength $best] && $cost >= [lindex $best 0]} continue
+                        set free 1
+                        foreach span $spans {
+                            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                                set free 0
+                                break
+                            }
+                        }
+                        foreach area $macros {
+                            lassign $area x1 y1 x2 y2
+                            if {$x < $x2 && $x + $width > $x1 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                                set free 0
+                                break
+                            }
+                        }
+                        if {$free} {
+                            set best [list $cost $x [$box yMin] [$row getOrient]]
+                        }
+                    }
+                }
+            }
+            if {![llength $best]} {
+                error "no free site within [micron $reach] um of [$inst getName] $name"
+            }
+            lassign $best cost x y orient
+            $gate setOrient $orient
+            $gate setLocation $x $y
+            $gate setPlacementStatus FIRM
+            dict lappend taken $y [list $x [expr {$x + $width}]]
+            set farthest [expr {max($farthest, $cost)}]
+            incr count
+        }
+    }
+    puts $report [format "bank port gates fixed beside their pins  %d, farthest %.1f um from its pin" $count \
+        [micron $farthest]]
+}

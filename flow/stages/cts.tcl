@@ -21,10 +21,15 @@ if {[file exists $hook]} {
     source $hook
 }
 
-# At the top, the trunk is built first and the tree builder works below its taps.
+# At the top, the trunk is built first and the tree builder works below its taps. Every clock gate drives its
+# registers on its own, where need be as several copies (clock_gates.tcl), so that the builder balances the
+# gates' clock pins with the registers beside them and no net behind a gate needs a tree.
 if {$level eq "abingdon_corr"} {
     source $flow_dir/clock_balance.tcl
     source $flow_dir/clock_trunk.tcl
+    source $flow_dir/clock_gates.tcl
+    copy_clock_gates $clock_gate_spread $clock_gate_registers $report_dir/clock_gates.txt
+    detailed_placement
     lappend clock_tree_options -clk_nets [build_clock_trunk]
 }
 clock_tree_synthesis {*}$clock_tree_options

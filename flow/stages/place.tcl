@@ -9,9 +9,12 @@ set_layer_parasitics
 # read capture
 # No cell may stand between a dout0 or dout1 pin and its capture flop, and the pin may drive only 27.6 fF, so
 # each capture flop is fixed beside its pin before the first placement.
+# Each bank port's clock gate is fixed beside its clock pin likewise, so that the gate's delay stays the same
+# for every bank and the read capture's half cycle loses nothing to a long gated wire.
 if {$level eq "abingdon_corr"} {
     set report [open $report_dir/read_capture_fixed.txt w]
     place_capture_flops $capture_reach $report
+    place_port_gates $port_gate_reach $report
     close $report
 }
 
