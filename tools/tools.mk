@@ -67,6 +67,9 @@ define release_equivalence
 	  --claim $(RELEASE_CLAIM) --reset rst_n --reset-cycles 2 --work $(5) --threads $(THREADS)
 endef
 
+# the top's layout proof from a reset of four edges, with unreset registers' power-up values chosen after it
+LAYOUT_RESET_CLAIM = --reset rst_n --reset-cycles 4 --unset-registers chosen_after_reset
+
 # Equivalence of one unit of the top with its release RTL, from two edges of rst_n low: the hook of
 # release_equivalence with the claim reset, the proof-only sources in both designs, the named modules kept as
 # boxes compared at their pins, and scan_en added unread to a release top that lacks it. Registers that no

@@ -68,6 +68,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget of the checker in seconds")
     parser.add_argument("--spoil", action="store_true", help="damage one gate of the copy, which must fail")
+    parser.add_argument("--reset", help="active-low reset: prove from its edges (mode reset) instead of any power-up")
+    parser.add_argument("--reset-cycles", type=int, default=2, help="edges of the reset held low")
+    parser.add_argument("--unset-registers", help="unset_registers of the reset mode, such as chosen_after_reset")
     options = parser.parse_args()
 
     netlist = os.path.abspath(options.netlist)
@@ -104,6 +107,12 @@ def main():
         shutil.copytree(options.hints, os.path.join(inputs, "stages"))
         hints = ["in/stages"]
 
+    mode = "mode: replace\n"
+    if options.reset:
+        mode = f"mode: reset\nreset: {{{options.reset}: 0}}\nreset_cycles: {options.reset_cycles}\n"
+        if options.unset_registers:
+            mode += f"unset_registers: {options.unset_registers}\n"
+
     job = os.path.join(work, "equiv.yaml")
     with open(job, "w") as handle:
         handle.write(f"""input_paths:
@@ -112,8 +121,7 @@ def main():
 verilog_design1_top: '{options.level}'
 verilog_design2_top: '{options.level}'
 liberty_files: {quoted(libraries)}
-mode: replace
-golden_x: free
+{mode}golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {{scan_en: 0}}
