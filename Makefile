@@ -712,9 +712,11 @@ equiv-layout-engine:
 	$(call equivalence_layout,$(ENGINE),$(CHECKS2_DIR)/$(ENGINE)_layout.v,$(ENGINE_RTL),,,$(CHECKS2_DIR)/equiv_$(ENGINE))
 
 # The engines stay black boxes here, compared at their pins, since the engine's own netlist is proved above.
+# The top is proved from four edges of rst_n low, the least reset that the specification allows: with its
+# holding registers behind clock gates, the checker found no relation between the registers from any power-up.
 equiv-layout-top:
 	$(call layout_netlist,$(TOP),$(SRAM_LEF) $(ENGINE_LEF))
-	$(call equivalence_layout,$(TOP),$(CHECKS2_DIR)/$(TOP)_layout.v,$(TOP_RTL),$(SRAM_KIT_LIB),$(ENGINE),$(CHECKS2_DIR)/equiv_$(TOP))
+	$(call equivalence_layout,$(TOP),$(CHECKS2_DIR)/$(TOP)_layout.v,$(TOP_RTL),$(SRAM_KIT_LIB),$(ENGINE),$(CHECKS2_DIR)/equiv_$(TOP),$(LAYOUT_RESET_CLAIM))
 
 # Each check must fail on a damaged input: the engine's dump_a_data nets with far more resistance, the clock net
 # of u_engine3 likewise, the engine's drop over its share, and one gate of the engine netlist changed.
