@@ -10,8 +10,12 @@ specification made to the plan (one pattern with per-engine wiring, 3 lags, the 
 readout rules, BIST entry and exit, and the reset rules). DR-22 to DR-27 come from a review of the signed-off
 design and its records, DR-28 to DR-32 from a review of the plan for the engine's area recovery in
 release 1.1, and DR-33 to DR-36 from a review of the plan for the clock tree and read capture of release
-1.2. Every finding was upheld. Figures are those of the design at 3
-lags, except where a case names 7 lags.
+1.2. DR-37 to DR-43 describe release 1.3, which added the trailer's count of zero-filled slots as an ECO on
+release 1.2's routed top: DR-37 to DR-41 come from a review of its plan, and DR-42 and DR-43 from the ECO's
+own runs. Release 1.3 is built from its own commit (``9601d5a``), and the ECO's make targets, patches and
+configuration that these rows name were retired when release 1.4 folded the count into the RTL. DR-44 to
+DR-48 come from a review of the plan for the power recovery of release 1.4. Every finding was upheld except
+DR-39, which was rejected. Figures are those of the design at 3 lags, except where a case names 7 lags.
 
 A finding is high when the design as specified could not meet the requirements in normal operation, medium
 when it gives wrong results without a flag in a reachable case, and low when it wastes resources or leaves a
@@ -213,7 +217,8 @@ case untested.
        the survivor could hide a real difference.
      - The readout sequencer with the mutation is proved equal to the unchanged one at its ports, from one
        reset edge with every other input free.
-     - ``make prove-header18`` and its damaged-input variant, in CI (the record of surviving mutants).
+     - ``make prove-header18`` and its damaged-input variant, in CI up to release 1.3 (the record of surviving
+       mutants). The proof retired in release 1.4, when the mutant stopped being equivalent (DR-47).
    * - DR-24
      - medium
      - The requirements count cells as placed, but the size was compared as synthesized (126,995, 13% over
@@ -389,3 +394,72 @@ case untested.
      - The ECO's configuration lists three faults of the counter, each a patch of the RTL patch: the last slot
        not counted, no clear at the frame's start, and a step at every slot taken.
      - ``[[fault]]`` entries of ``signoff/abingdon_corr_eco.toml``, judged by the whole sign-off run.
+   * - DR-44
+     - medium
+     - Reset would never open the accumulators' upper-bit gates. During reset the staging register holds the
+       valid low, so the addend is 0, no carry or borrow occurs and no restart is issued. The bits above the
+       split (about 1,620 flops an engine with the split at bit 5) would keep their power-up value however
+       long reset lasts, until each word's first restart up to about 256 cycles later. The locked bench would
+       pass, because each bank discards its first dump period, but the proof against release 1.0 and the
+       four-state reset check would fail.
+     - The upper-bit gate opens on a carry, a borrow, a restart or reset, as the row gates open on reset. Its
+       enable in ``rtl/engine_accumulator.sv`` includes ``clear``, which the row asserts in reset as well as at
+       a restart.
+     - ``make prove-engine-release``, which still finds the engine equal to release 1.0, in CI. ``make
+       prove-engine-release-bad`` with ``tests/cases/engine_upper_clock_no_clear_change.patch``, a gate that
+       neither a restart nor reset opens, which is found not equivalent. The four-state reset check ``make
+       check-x`` on the routed netlists.
+   * - DR-45
+     - medium
+     - Gating the bank units and the collection to their dump cycles would stop readout and BIST. Port 1 serves
+       the read-modify-write reads and the readout reads through the same 32 capture flops, bank b's readout
+       window lies in its idle span, and BIST has no dump cycles. A frame would repeat the last dump read 30
+       times, and BIST would fail on all eight banks.
+     - Each gate of a bank unit or of the collection opens in exactly the cycles in which its group loads: the
+       ``dout1`` capture flops after every port-1 read (dump, readout and BIST), the port-1 request registers
+       in dump spans and readout windows, the march registers from each BIST command to the check of its read,
+       and each collection stage on the valid of the word entering it. Every one of these gates also opens in
+       reset.
+     - The testbench's workload, bist and bist_cycles runs and the BIST fault bench. ``make prove-units``
+       (``port0_capture``, and ``readout_collect`` through a wrapper), and the bank unit's own proof, ``make
+       prove-bank-unit``.
+   * - DR-46
+     - medium
+     - A unit proof against release 1.3 cannot cover the SRAM port gates. In each of the 166 idle cycles of a
+       period at 3 lags the gated clock is held where release 1.3 toggles it, so a proof with the macro's clock
+       pins as compare points fails, and one without them says nothing of the gates, which carry the largest
+       saving (about 28 mW).
+     - The clock pins are no compare point of the unit proofs. Each of the 16 port gates carries instead an
+       assertion in the bank wrapper, active in every RTL simulation, that the gate is open at every rising
+       edge at which its port latches ``csb`` low, BIST and the cycles after reset included. On the netlists,
+       which have no assertions, the testbench's data checks and BIST stand in.
+     - The proof model ``tests/cases/unit_proofs/sky130_sram_2kbyte_1rw1r_32x512_8.sv``, which leaves the clock
+       pins unread. The assertions ``clk0_open`` and ``clk1_open`` in ``rtl/bank_ram.v``, active in every RTL
+       simulation, and ``make check-bank-gate-bad``, in which ``tests/cases/bank_gate_early_close.patch`` makes
+       the assertion fire. On the netlists, the testbench's data checks and ``make check-bist-netlist``.
+   * - DR-47
+     - low
+     - The plan took a clock enable held at 1 to change only power. Where a gate replaces a hold multiplexer,
+       the gate is the only hold, so such a mutant changes the function (an IxQ holding register would follow
+       the running sum, and a FIFO word would be overwritten at every write) and the bench catches it.
+     - Only gates with a hold behind them give equal mutants: the SRAM port gates, behind which ``csb`` still
+       decides the access, and the engine's upper bits, whose next value stays the upper bits plus the carry.
+       Only a survivor of that class is proved equal and listed by name.
+     - ``make prove-upper-clock`` proves the engine with its upper-bit enables held at 1
+       (``tests/cases/engine_upper_clock_mutant.patch``) equal to release 1.0, in CI. The engine's mutants check
+       at sign-off left one survivor, mutant 29 (``upper_enable`` of ``rtl/engine_accumulator.sv`` stuck at 1),
+       which is exactly that class. The top's mutants check left survivor 101 (the reset value of
+       ``port1_read_q`` in ``rtl/bank_unit.sv`` stuck at 1), which opens the read capture gate for one more
+       cycle after reset and loads a value that is never used. It is not of that class and stays open, because
+       it needs a better test, which is not yet written. Header bit 18 inverted in its flop (DR-23) is no longer
+       an equivalent mutant: with the header register behind a clock gate the bench fails on it, so ``make
+       prove-header18`` retired.
+   * - DR-48
+     - low
+     - Folding release 1.3's count into the RTL changes the testbench and model, which the lock holds, and a
+       reference RTL under ``tests/release_1.3`` would lie outside ``tests/cases``, where the project keeps the
+       test inputs that it writes.
+     - The lock takes the patched testbench and model, and the fold and the copy of the lock land together.
+       Both reference RTL copies stand under ``tests/cases``.
+     - Commit ``0193b0e``, with the fold and the lock's copy together. The references
+       ``tests/cases/release_1.3`` and ``tests/cases/release_1.0``.

@@ -9,10 +9,8 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of both levels from the routed databases into ``build/<level>/views``. From
-release 1.3 the top handed off is the ECO'd top: ``make eco`` builds its views, with the same files and names,
-into ``build/abingdon_corr_eco/views``, and its chain order into ``build/abingdon_corr_eco/scan_chains.tsv``
-(chain 27 holds the 12 new registers); the engine's views are release 1.2's. ``make check-views-eco`` reads
-them back as below and writes ``runs/views_readback_eco.txt``.
+release 1.4 the top's views are again those of ``build/abingdon_corr``, because release 1.3's trailer count is
+now part of the top's RTL.
 
 ===========================================  ==========================================================
 File                                         Content
@@ -68,8 +66,9 @@ placed unrotated with their origins at x = 70.38, 813.74, 1,557.10 and 2,300.46 
 south banks are unrotated and the north banks mirrored about the x axis. That run read the views of release
 1.1, before the engine's outline got its margin and the outline item was added. The engine of release 1.2
 (703.34 x 546.72 um, engine row at y = 699.82 um in the top's floorplan) has been read back alone, with all
-13 of its items passing; the top's views have not been read back since. On the views of release 1.1 the
-read-back fails only the engine's outline item, and the top's outline item passes.
+13 of its items passing. The ``make signoff`` run of release 1.3's commit read the views of that engine and of
+release 1.2's top back with all 27 items passing (``runs/views_readback.txt``). On the views of release 1.1
+the read-back fails only the engine's outline item, and the top's outline item passes.
 
 The read-back also holds every rectangle of each level's abstract and every layer of its GDS inside the
 abstract's outline (item ``outline``). ``--levels corr_engine`` reads the engine's views alone, before the
@@ -169,8 +168,13 @@ the engines between 4.47 and 4.74 ns after the pin at the slow corner, and betwe
 fast corner, through the trunk that the specification's Clocking section gives (release 1.2 build, clock skew
 record). The engines are balanced into that tree from their own insertion delay, 1.51 to 1.59 ns from the pin
 to the registers at the slow corner (the minimum and maximum clock tree paths of the engine's timing view at an
-input slew of 0.1 ns). ``rst_n`` is synchronous to ``clk``,
-registered at the west edge, and must be low for at least four edges.
+input slew of 0.1 ns). ``rst_n`` is synchronous to ``clk``, registered at the west edge, and must be low for at
+least four edges.
+
+From release 1.4 each of the 16 bank clock pins ``clk0`` and ``clk1`` is driven by a clock gate of its own
+beside the macro (``u_bank``\ N\ ``.u_bank_ram.u_clk0_gate`` and ``u_clk1_gate``), which the tree reaches in
+place of the pin. A gate is open at every edge at which its port is accessed, at the edge after each port-0
+write, throughout reset and while ``scan_en`` is high, and holds its pin low in every other cycle.
 
 Scan
 ----

@@ -1,6 +1,50 @@
 Abingdon-CORR releases
 ======================
 
+Release 1.4
+-----------
+
+Release 1.4 cuts the correlator's power with nothing changed at the ports. It is in progress and not signed
+off; ``runs/power_1.4.rst`` records each step's figures.
+
+What changed
+~~~~~~~~~~~~
+
+* Release 1.3's count of zero-filled slots is folded into ``rtl/readout_sequencer.sv``, with the locked
+  testbench and model (commit ``0193b0e``). The ECO's configuration, patches, make targets and CI steps
+  retired, the three counter faults became patches of the RTL in the top's configuration, and the folded RTL
+  is kept in ``tests/cases/release_1.3`` as the reference of the unit proofs.
+* Each SRAM port's clock passes a clock gate in the bank wrapper, open at every edge at which the port latches
+  csb low, at the edge after each port-0 write and in reset, with an assertion on each of the 16 gates. The
+  gates are fixed beside the clock pins in the layout.
+* The top's holding groups take clock gates in place of their hold multiplexers: each readout FIFO word, the
+  FIFO's new write registers (a write-data bit now drives four registers, each of them 16 words), the
+  configuration, schedule, header, trailer and sequencer registers, the BIST address and result, and in the
+  bank units and the collection each group by its own load. The IxQ holding registers and the read capture
+  flops stay on the free clock. The layout copies each gate whose registers spread, one copy a cluster.
+* Each engine accumulator's upper nine bits take a clock gate opened by a carry or borrow out of bit 4, a
+  restart or reset; a word's gate opens at 9.19% of the workload's edges. The engine's outline grew to
+  703.34 x 560.32 um at 58% utilization, and the top's west strip to 100 um (die 3,104.08 x 1,923.04 um,
+  5.969 mm2).
+
+Figures
+~~~~~~~
+
+================================  ================================  ==========================================
+Figure                            Release 1.3                       Release 1.4 so far
+================================  ================================  ==========================================
+Engine power                      32.47 mW                          26.38 mW, ``SIGNOFF PASS``
+Top power                         270.64 mW                         204.5 mW by sign-off's per-instance table
+                                                                    of a top that fails the clock slew limits
+Banks' Liberty power              44.33 mW                          15.52 mW
+Top flops                         28.46 mW                          15.16 mW
+Engine setup / hold               +1.042 / +0.050 ns                +1.014 / +0.057 ns
+Top setup / hold                  +0.815 / +0.101 ns                +0.844 / +0.077 ns (flow's final report)
+================================  ================================  ==========================================
+
+Open: the top's clock slew, the clean-checkout ``make signoff``, the release bars and the own checks on the
+final top (README, Open).
+
 Release 1.3
 -----------
 

@@ -40,15 +40,15 @@ corr_engine,bench_lag_products_per_cycle,360
 corr_engine,bench_lags,3
 corr_engine,bench_window_end_ns,204885
 corr_engine,bench_window_start_ns,20565
-corr_engine,cell_area_um2,215050
-corr_engine,core_area_um2,380206
-corr_engine,die_area_um2,384530
+corr_engine,cell_area_um2,220464
+corr_engine,core_area_um2,389759
+corr_engine,die_area_um2,394095
 corr_engine,excepted_endpoints,0
 corr_engine,exceptions,1
-corr_engine,hold_slack_ns,0.050439
+corr_engine,hold_slack_ns,0.056602
 corr_engine,period_ns,10
-corr_engine,power_mw,32.4724
-corr_engine,setup_slack_ns,1.0419
-corr_engine,synth_cells,19229
-corr_engine,timed_endpoints,12892
-corr_engine,wire_length_um,524668
+corr_engine,power_mw,26.3796
+corr_engine,setup_slack_ns,1.01374
+corr_engine,synth_cells,19633
+corr_engine,timed_endpoints,13252
+corr_engine,wire_length_um,545409

@@ -1,0 +1,86 @@
+Power recovery of release 1.4
+=============================
+
+Sign-off's power check runs the testbench's workload run (``+test=workload``, 21,388 cycles at 10 ns) on the
+routed netlist, at the typical corner with extracted parasitics. The top counts each engine with the engine's
+own figure and each bank with its Liberty power and the limits' 4 mW. The power table
+(``scripts/power_table.py``, ``make power-engine power-top``) repeats that measurement with the project's own
+simulation and the router's power report, and splits it by unit and class.
+
+Starting point
+--------------
+
+The power table on release 1.3's routed levels reads 32.468 mW for the engine against sign-off's 32.472, and
+270.554 mW for the ECO'd top against sign-off's 270.642 (``runs/power_1.3_corr_engine.txt``,
+``runs/power_1.3_abingdon_corr.txt``). The RTL with release 1.3's count folded in (commit ``0193b0e``) was
+synthesized and laid out once with the flow of that commit. Sign-off's power check of that top, with release
+1.3's engine, reads 271.75 mW, and the power table 271.661 mW
+(``runs/power_1.4_folded_abingdon_corr.txt``): the banks' Liberty 44.33 mW, the top's flops 28.38 mW, its
+clock tree 23.26 mW and its repair cells 11.20 mW, none of its 6,538 flops gated.
+
+Steps
+-----
+
+Each row is one level as routed after the step. Slack is sign-off's, worst over modes, except in the last
+row, which gives the flow's final report (mode func, extracted wires), since sign-off's report of that top
+was not complete. Clock spread is the flat clock skew record at ss for release 1.3 and sign-off's clock skew
+figure for the folded top; the flow's leaf balancing left a spread of 0.433 ns at ss in the last row.
+
+=========================  ======  =========  ========  =======  ========  ========================
+Step                       Level   Power mW   Setup ns  Hold ns  Spread    Cells
+=========================  ======  =========  ========  =======  ========  ========================
+Release 1.3                engine  32.47      +1.042    +0.050             19,229 synthesized
+Release 1.3 (ECO'd top)    top     270.64     +0.815    +0.101   268.7 ps  27,896 placed
+Folded RTL (``0193b0e``)   top     271.75     +1.085    +0.122   242 ps    18,573 synthesized
+Accumulator gates          engine  26.38      +1.014    +0.057             19,633 synthesized,
+(``36be338``)                                                              180 gates added
+Bank port and register     top     204.5      +0.844    +0.077   see       16,329 synthesized,
+gates (``b479cae``)                                       below     135 gates, 242 copies
+=========================  ======  =========  ========  =======  ========  ========================
+
+The engine's figure is from ``make signoff-engine`` with ``--record`` on the routed engine, which gave
+``SIGNOFF PASS``. The table splits its 26.372 mW as flops 7.38 mW (13.23 in release 1.3), logic 9.61,
+clock tree 5.71 (6.53), repair 2.48 and the 240 clock gates 1.06 mW (``runs/power_1.4_corr_engine.txt``).
+
+The top's 204.5 mW is the sum of sign-off's per-instance table of the CI dry run's routed top (commit
+``b479cae``, 66.95 mW for the top's cells and the banks' Liberty), four engines at 26.38 mW and the 32 mW of
+allowance. Of the 66.95 mW, the banks' Liberty is 15.52 mW (44.33 before), the flops 15.16 mW and the clock
+gates and their copies 1.35 mW, by a split of that table on cell names; the run's report was not complete
+when this record was written, so its figure and the power table of that top are not in it.
+
+Bank clocks
+-----------
+
+Each port's gate opens at the edge at which the port latches csb low, at the edge after each port-0 write
+and in reset. In the workload run bank 0's ``clk0`` ran 7,553 and ``clk1`` 7,380 of 21,380 edges, and the
+macro's Liberty charges its clock energy only for those.
+
+Engine accumulators
+-------------------
+
+``make accumulator-activity`` (``runs/accumulator_activity.txt``) counts, over the workload run of engine
+0, how often each bit changes and how often a gate above each split point would open. With the split at bit
+5, the addend's width, a word's gate opens at 9.19% of edges and a gate shared by a row's six words at
+42.90%, which clocks 5.83 against 8.86 flops a word and edge; the split at 4 clocks 5.75, a near tie, but
+its gate opens twice as often. Each word has its own gate.
+
+Top register gates and the clock tree
+-------------------------------------
+
+The gated groups of the top are spread by the placer with their data, up to the die's width. A tree behind
+a gate came up to 2.7 ns later than the registers beside it, and the leaf balancing then delayed hundreds of
+leaves. The flow now copies each gate whose registers span more than 150 um or number more than 32, one copy
+for each cluster of at least 8, so that every gate drives its registers alone and the tree builder balances
+the gates' clock pins with the registers beside them (``flow/clock_gates.tcl``). Two groups were taken back
+to the free clock: the IxQ holding registers, whose copies along the west strip came 1.2 ns late and
+overflowed the strip's routes, and the read capture flops, which stand in a row along each macro's edge.
+
+What is not met
+---------------
+
+The CI dry run's top fails sign-off's clock slew limits: 2,449 of 6,685 clock pins are over 150 ps at tt
+(worst 524.71 ps at ``u_bank7.bist_addr0_q[2]``), and 32 pins over 0.75 ns at ss, because a gate or copy
+drives up to 32 registers over up to 150 um with no buffer. Setup and hold slack, the power check, DRC-free
+routing, LVS, equivalence and the other checks of that run passed as far as it had run. Tighter clusters
+(16 registers, 60 um) gave 1,500 copies and a leaf balancing of over half an hour, so the next layout needs
+clusters small enough for the slew limit together with a faster balancing.
