@@ -34,12 +34,12 @@ Figures
 Figure                            Release 1.3                       Release 1.4 so far
 ================================  ================================  ==========================================
 Engine power                      32.47 mW                          26.38 mW, ``SIGNOFF PASS``
-Top power                         270.64 mW                         204.5 mW by sign-off's per-instance table
-                                                                    of a top that fails the clock slew limits
+Top power                         270.64 mW                         204.46 mW at sign-off, whose top fails the
+                                                                    clock slew limits alone
 Banks' Liberty power              44.33 mW                          15.52 mW
 Top flops                         28.46 mW                          15.16 mW
 Engine setup / hold               +1.042 / +0.050 ns                +1.014 / +0.057 ns
-Top setup / hold                  +0.815 / +0.101 ns                +0.844 / +0.077 ns (flow's final report)
+Top setup / hold                  +0.815 / +0.101 ns                +0.841 / +0.077 ns
 ================================  ================================  ==========================================
 
 Open: the top's clock slew, the clean-checkout ``make signoff``, the release bars and the own checks on the

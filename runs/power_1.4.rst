@@ -21,9 +21,7 @@ clock tree 23.26 mW and its repair cells 11.20 mW, none of its 6,538 flops gated
 Steps
 -----
 
-Each row is one level as routed after the step. Slack is sign-off's, worst over modes, except in the last
-row, which gives the flow's final report (mode func, extracted wires), since sign-off's report of that top
-was not complete. Clock spread is the flat clock skew record at ss for release 1.3 and sign-off's clock skew
+Each row is one level as routed after the step. Slack is sign-off's, worst over modes. Clock spread is the flat clock skew record at ss for release 1.3 and sign-off's clock skew
 figure for the folded top; the flow's leaf balancing left a spread of 0.433 ns at ss in the last row.
 
 =========================  ======  =========  ========  =======  ========  ========================
@@ -34,7 +32,7 @@ Release 1.3 (ECO'd top)    top     270.64     +0.815    +0.101   268.7 ps  27,89
 Folded RTL (``0193b0e``)   top     271.75     +1.085    +0.122   242 ps    18,573 synthesized
 Accumulator gates          engine  26.38      +1.014    +0.057             19,633 synthesized,
 (``36be338``)                                                              180 gates added
-Bank port and register     top     204.5      +0.844    +0.077   see       16,329 synthesized,
+Bank port and register     top     204.46     +0.841    +0.077   see       16,329 synthesized,
 gates (``b479cae``)                                       below     135 gates, 242 copies
 =========================  ======  =========  ========  =======  ========  ========================
 
@@ -42,11 +40,12 @@ The engine's figure is from ``make signoff-engine`` with ``--record`` on the rou
 ``SIGNOFF PASS``. The table splits its 26.372 mW as flops 7.38 mW (13.23 in release 1.3), logic 9.61,
 clock tree 5.71 (6.53), repair 2.48 and the 240 clock gates 1.06 mW (``runs/power_1.4_corr_engine.txt``).
 
-The top's 204.5 mW is the sum of sign-off's per-instance table of the CI dry run's routed top (commit
-``b479cae``, 66.95 mW for the top's cells and the banks' Liberty), four engines at 26.38 mW and the 32 mW of
-allowance. Of the 66.95 mW, the banks' Liberty is 15.52 mW (44.33 before), the flops 15.16 mW and the clock
-gates and their copies 1.35 mW, by a split of that table on cell names; the run's report was not complete
-when this record was written, so its figure and the power table of that top are not in it.
+The top's 204.46 mW is sign-off's figure for the CI dry run's routed top (commit ``b479cae``): 66.95 mW for
+the top's cells and the banks' Liberty, four engines at 26.38 mW and the 32 mW of allowance. Of the 66.95 mW,
+the banks' Liberty is 15.52 mW (44.33 before), the flops 15.16 mW and the clock gates and their copies
+1.35 mW, by a split of sign-off's per-instance table on cell names; the project's power table was not run on
+that top. That sign-off run ended ``SIGNOFF FAIL`` on the clocks and electrical checks alone
+(``runs/signoff_abingdon_corr_1.4_ci.txt``).
 
 Bank clocks
 -----------
@@ -80,7 +79,7 @@ What is not met
 
 The CI dry run's top fails sign-off's clock slew limits: 2,449 of 6,685 clock pins are over 150 ps at tt
 (worst 524.71 ps at ``u_bank7.bist_addr0_q[2]``), and 32 pins over 0.75 ns at ss, because a gate or copy
-drives up to 32 registers over up to 150 um with no buffer. Setup and hold slack, the power check, DRC-free
-routing, LVS, equivalence and the other checks of that run passed as far as it had run. Tighter clusters
-(16 registers, 60 um) gave 1,500 copies and a leaf balancing of over half an hour, so the next layout needs
-clusters small enough for the slew limit together with a faster balancing.
+drives up to 32 registers over up to 150 um with no buffer. Every other check of that run passed. Tighter
+clusters (16 registers, 60 um) gave 1,500 copies and a leaf balancing of over half an hour; a trial at 16
+registers and 100 um (270 copies) still left 32 pins over 0.75 ns at ss after routing, up to 1.06 ns on
+bank 7's march registers, so the cause is not the cluster size alone and is not yet found.
