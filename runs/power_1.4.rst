@@ -32,8 +32,8 @@ Release 1.3 (ECO'd top)    top     270.64     +0.815    +0.101   268.7 ps  27,89
 Folded RTL (``0193b0e``)   top     271.75     +1.085    +0.122   242 ps    18,573 synthesized
 Accumulator gates          engine  26.38      +1.014    +0.057             19,633 synthesized,
 (``36be338``)                                                              180 gates added
-Bank port and register     top     204.46     +0.841    +0.077   see       16,329 synthesized,
-gates (``b479cae``)                                       below     135 gates, 242 copies
+Bank port and register     top     204.46     +0.841    +0.077             16,329 synthesized,
+gates (``b479cae``)                                                        135 gates, 242 copies
 =========================  ======  =========  ========  =======  ========  ========================
 
 The engine's figure is from ``make signoff-engine`` with ``--record`` on the routed engine, which gave
