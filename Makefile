@@ -150,7 +150,7 @@ place-top: synth-top sram-views views-engine
 	$(call run_stages,$(TOP),$(STAGES),build/$(TOP)/synth/$(TOP).v,$(TOP_MACRO_VIEWS))
 
 route-top: place-top
-	$(call run_stages,$(TOP),$(ROUTE_STAGES),build/$(TOP)/timing.odb,$(TOP_MACRO_VIEWS) flow/clock_trunk.tcl flow/clock_balance.tcl)
+	$(call run_stages,$(TOP),$(ROUTE_STAGES),build/$(TOP)/timing.odb,$(TOP_MACRO_VIEWS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_gates.tcl)
 
 # views of a routed level: Liberty a corner and the abstract from its own sessions, the constraints of each mode,
 # and the netlist, parasitics and GDS for hand-off

@@ -107,6 +107,16 @@ set clock_stray_distance 1000
 set clock_gate_spread 150.0
 set clock_gate_registers 32
 set clock_gate_least 8
+
+# Each gate and copy drives one clock buffer beside it, which drives the cluster: the eight-fold buffer where
+# the cluster's estimated load is at most the light load, else the sixteen-fold one. The estimate counts each
+# register's clock pin and a wire of the cluster's width and height together; at the light load the
+# eight-fold buffer's slew is about 80 ps at the typical corner by its Liberty, against the 150 ps allowed.
+set clock_gate_pin_load 0.002
+set clock_gate_wire_load 0.0003
+set clock_gate_light_load 0.04
+set clock_gate_light_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_gate_heavy_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_setup_margin 0.0
 set cts_hold_margin 0.05
 

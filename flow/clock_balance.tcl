@@ -84,25 +84,79 @@ proc clock_sink_pins {} {
     return $pins
 }
 
-# leaves: the cell that drives each sink's clock net, with the sinks that it drives, by the cell
+# leaves: the tree's cell in front of each sink, with the sinks that it drives, by the cell
+# A register behind a clock gate hangs on the cell that drives the gate's clock pin, through the gate and the
+# buffer behind it, so that an edit delays the gated registers with the free ones beside them. Edited on their
+# own, a gate's buffer and the leaf in front of its gate had both been delayed, and the gated registers came
+# up to 0.2 ns later than the pass had estimated. ::leaf_loads keeps the pins that each leaf drives itself,
+# whose slew is the leaf's. A leaf that also drives cells of the tree below it (::leaf_inner) moves every
+# leaf below it (::leaf_below) when it is edited: judged on its own sinks alone, a delay cell in front of one
+# came out 0.4 to 0.7 ns later than estimated at the leaves under it, and the latest sink crept later with each
+# pass. Such a leaf is therefore delayed only as judged over every sink below it, and takes no stronger cell.
 proc clock_leaves {} {
     set block [ord::get_db_block]
     set leaves {}
+    set ::leaf_loads {}
     foreach pin [clock_sink_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || $iterm eq ""} {
             error "clock pin [get_full_name $pin] is not in the database"
         }
-        set driver ""
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
+        set net [$iterm getNet]
+        while 1 {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq ""} {
+                error "the clock net of [get_full_name $pin] has no driving cell"
+            }
+            if {[regexp {dlclkp} [[$driver getMaster] getName]]} {
+                set net [[$driver findITerm CLK] getNet]
+            } elseif {[string match gate_buffer* [$driver getName]]} {
+                set net [[$driver findITerm $::clock_trunk_input] getNet]
+            } else {
+                break
             }
         }
-        if {$driver eq ""} {
-            error "the clock net of [get_full_name $pin] has no driving cell"
-        }
         dict set leaves $driver [get_full_name $pin] $pin
+    }
+    set ::leaf_inner {}
+    foreach driver [dict keys $leaves] {
+        set loads {}
+        foreach iterm [[[$driver getFirstOutput] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            lappend loads [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+            if {![[$load getMaster] isBlock] && ![is_register [$load getMaster]] && ![string match gate_buffer* [$load getName]]} {
+                dict set ::leaf_inner $driver 1
+            }
+        }
+        dict set ::leaf_loads $driver $loads
+    }
+    # the leaves below each such leaf, through the tree's cells between them
+    set ::leaf_below {}
+    foreach driver [dict keys $::leaf_inner] {
+        set below {}
+        set nets [list [[$driver getFirstOutput] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[[$load getMaster] isBlock] || [is_register [$load getMaster]] || [string match gate_buffer* [$load getName]]} continue
+                if {[dict exists $leaves $load]} {
+                    lappend below $load
+                }
+                if {[$load getFirstOutput] ne "NULL"} {
+                    lappend nets [[$load getFirstOutput] getNet]
+                }
+            }
+        }
+        dict set ::leaf_below $driver $below
     }
     # each sink once, though an engine's clock pin is both a register's clock pin and an engine's
     dict map {driver pins} $leaves { dict values $pins }
@@ -145,6 +199,11 @@ proc insert_leaf_delay {leaf cell name} {
     $delay setOrient [$leaf getOrient]
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
+    # A cell outside the leaf's region is kept out of it by legalization: in the crowded east strip such a
+    # delay cell went 263 um from its leaf and came 1.7 ns late.
+    if {[$leaf getRegion] ne "NULL"} {
+        [$leaf getRegion] addInst $delay
+    }
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$delay findITerm $clock_trunk_input] connect $feed
@@ -253,10 +312,11 @@ proc edit_name {edit} {
     expr {$kind eq "insert" ? "$what in front" : "[$what getName] in place"}
 }
 
-# worst slew at a leaf's sinks
-proc leaf_slew {pins} {
+# worst slew at the pins that a leaf drives itself; registers behind a gate take theirs from the gate's buffer,
+# which no edit of the leaf changes
+proc leaf_slew {leaf pins} {
     set worst 0.0
-    foreach pin $pins {
+    foreach pin [dict get $::leaf_loads $leaf] {
         set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
     }
     return $worst
@@ -276,7 +336,7 @@ proc balance_clock_leaves {window report_file} {
     set latest -1e9
     set earliest 1e9
     dict for {leaf pins} $leaves {
-        dict set slews $leaf [leaf_slew $pins]
+        dict set slews $leaf [leaf_slew $leaf $pins]
         set range [leaf_range $pins $engine_paths]
         dict set ranges $leaf $range
         set earliest [expr {min($earliest, [lindex $range 0])}]
@@ -299,14 +359,16 @@ proc balance_clock_leaves {window report_file} {
     # that brings the estimated edge down in the same proportion.
     estimate_parasitics -placement
     set sharpened 0
+    puts $report "[dict size $::leaf_inner] leaves drive cells of the tree too"
     dict for {leaf pins} $leaves {
+        if {[dict exists $::leaf_inner $leaf]} continue
         if {![dict exists $slews $leaf] || [dict get $slews $leaf] <= $clock_sink_slew} continue
-        set wanted [expr {[leaf_slew $pins] * 0.9 * $clock_sink_slew / [dict get $slews $leaf]}]
+        set wanted [expr {[leaf_slew $leaf $pins] * 0.9 * $clock_sink_slew / [dict get $slews $leaf]}]
         set chosen ""
         foreach master [lsort -command compare_drive [other_masters $leaf stronger]] {
             set undo [apply_edit $leaf [list swap $master]]
             estimate_parasitics -placement
-            set trial [leaf_slew $pins]
+            set trial [leaf_slew $leaf $pins]
             undo_edit $leaf $undo
             set chosen $master
             if {$trial <= $wanted} break
@@ -327,6 +389,7 @@ proc balance_clock_leaves {window report_file} {
     }
     set sped 0
     dict for {leaf range} $late_leaves {
+        if {[dict exists $::leaf_inner $leaf]} continue
         set pins [dict get $leaves $leaf]
         set base [lindex [leaf_range $pins $engine_paths] 1]
         set best ""
@@ -359,12 +422,28 @@ proc balance_clock_leaves {window report_file} {
     if {[dict size $early_leaves]} {
         estimate_parasitics -placement
     }
+    # A leaf that drives cells of the tree too is judged over every sink below it, and comes first, the one with
+    # the most leaves below it first; once it is edited, no leaf below it is edited in the same pass.
+    set order {}
     dict for {leaf range} $early_leaves {
-        lassign $range low high
+        lappend order [list $leaf [expr {[dict exists $::leaf_below $leaf] ? [llength [dict get $::leaf_below $leaf]] : -1}]]
+    }
+    set covered {}
+    foreach entry [lsort -integer -decreasing -index 1 $order] {
+        set leaf [lindex $entry 0]
+        if {[dict exists $covered $leaf]} continue
         set pins [dict get $leaves $leaf]
+        lassign [dict get $early_leaves $leaf] low high
+        if {[dict exists $::leaf_below $leaf]} {
+            foreach other [dict get $::leaf_below $leaf] {
+                set pins [concat $pins [dict get $leaves $other]]
+                set low [expr {min($low, [lindex [dict get $ranges $other] 0])}]
+                set high [expr {max($high, [lindex [dict get $ranges $other] 1])}]
+            }
+        }
         set need [expr {$floor - $low}]
         set room [expr {$latest - $high - $clock_balance_margin}]
-        set slew_limit [expr {max($clock_sink_slew, [leaf_slew $pins])}]
+        set slew_limit [expr {max($clock_sink_slew, [leaf_slew $leaf $pins])}]
         set base [lindex [leaf_range $pins $engine_paths] 0]
         set lift 0.0
         set made {}
@@ -385,7 +464,7 @@ proc balance_clock_leaves {window report_file} {
                 set undo [apply_edit $leaf $edit]
                 estimate_parasitics -placement
                 set trial_lift [expr {[lindex [leaf_range $pins $engine_paths] 0] - $base}]
-                set trial_slew [leaf_slew $pins]
+                set trial_slew [leaf_slew $leaf $pins]
                 undo_edit $leaf $undo
                 if {$trial_lift > $room} {
                     incr past_room
@@ -406,6 +485,11 @@ proc balance_clock_leaves {window report_file} {
             apply_edit $leaf $best
             lappend made [edit_name $best]
             set lift $best_lift
+        }
+        if {[llength $made] && [dict exists $::leaf_below $leaf]} {
+            foreach other [dict get $::leaf_below $leaf] {
+                dict set covered $other 1
+            }
         }
         estimate_parasitics -placement
         puts $report [format "%-36s %d sinks at %.4f to %.4f ns, %.4f ns short: %s, %.4f ns later" \

@@ -99,25 +99,35 @@ if {$clock} {
     foreach inst [$block getInsts] {
         if {[regexp {^clock_(root|west|engine_|head_|spine_|tap_|riser_|edge_)} [$inst getName]]} {
             dict set colour [$inst getName] 4
-        } elseif {[regexp {^(clkbuf_|clock_leaf_delay)} [$inst getName]]} {
+        } elseif {[regexp {^(clkbuf_|clock_leaf_delay|gate_buffer)} [$inst getName]]} {
             dict set colour [$inst getName] 1
         }
     }
 }
-# The gate picture shows the bank port gates in red, every other clock gate and its copies in yellow and the
-# registers behind them in cyan.
+# The gate picture shows the bank port gates in red, every other clock gate and its copies, with the buffer
+# behind each, in yellow and the registers behind them in cyan.
 if {$gates} {
     set colour {}
     set front {}
     foreach inst [$block getInsts] {
         if {![regexp {dlclkp} [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm GCLK] getNet]
+        set nets [list [[$inst findITerm GCLK] getNet]]
         set bank_port 0
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                set bank_port 1
-            } elseif {[$iterm isInputSignal]} {
-                dict set colour [[$iterm getInst] getName] 2
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[[$load getMaster] isBlock]} {
+                    set bank_port 1
+                } elseif {![$iterm isInputSignal]} {
+                    continue
+                } elseif {[string match gate_buffer* [$load getName]]} {
+                    dict set colour [$load getName] 1
+                    lappend nets [[$load getFirstOutput] getNet]
+                } else {
+                    dict set colour [$load getName] 2
+                }
             }
         }
         dict set colour [$inst getName] [expr {$bank_port ? 4 : 1}]

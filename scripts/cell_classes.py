@@ -53,6 +53,7 @@ STAGE_NAMES = [
      "clock_edge_* and their delay cells "
      "*_delayN: clock trunk, cts and eco stages"),
     ("clock tree", r"clock_leaf_delay\d+", "clock_leaf_delayN: clock leaf balancing, eco stage"),
+    ("clock tree", r"gate_buffer\d+", "gate_bufferN: buffer behind a clock gate or its copy, cts stage"),
     ("port buffers", r"(input|output)\d+", "inputN, outputN: port buffers, place stage"),
     ("hold cells", r"hold\d+", "holdN: hold repair, cts, global_route and eco stages"),
     ("repair", r"(rebuffer|load_slew|max_cap|wire|split)\d+",
@@ -214,6 +215,10 @@ def classify(name, master, masters, synthesized, layout, eco=None):
             return "clock gates", "in the synthesized netlist, clock gate master"
         return "functional logic", "in the synthesized netlist, any other master"
 
+    # The top's clock tree stage copies a synthesized clock gate for each further cluster of its registers.
+    copy = re.fullmatch(r"(.+)_copy\d+", name)
+    if CLOCK_GATE.fullmatch(master) and copy and copy.group(1) in synthesized:
+        return "clock gates", "GATE_copyN: copy of a synthesized clock gate, cts stage"
     if FLOP.fullmatch(master) or CLOCK_GATE.fullmatch(master):
         return None
     # Timing repair after the clock tree rebuilds some logic cones, whose new gates it names remapN.

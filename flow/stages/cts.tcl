@@ -21,9 +21,10 @@ if {[file exists $hook]} {
     source $hook
 }
 
-# At the top, the trunk is built first and the tree builder works below its taps. Every clock gate drives its
-# registers on its own, where need be as several copies (clock_gates.tcl), so that the builder balances the
-# gates' clock pins with the registers beside them and no net behind a gate needs a tree.
+# At the top, the trunk is built first and the tree builder works below its taps. Every clock gate drives a
+# buffer beside it and the buffer its cluster of registers, where need be through several copies of the gate
+# (clock_gates.tcl), so that the builder balances the gates' clock pins with the registers beside them, counting
+# the gate and buffer in, and no net behind a gate needs a tree of its own.
 if {$level eq "abingdon_corr"} {
     source $flow_dir/clock_balance.tcl
     source $flow_dir/clock_trunk.tcl
