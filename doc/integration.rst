@@ -67,7 +67,9 @@ south banks are unrotated and the north banks mirrored about the x axis. That ru
 1.1, before the engine's outline got its margin and the outline item was added. The engine of release 1.2
 (703.34 x 546.72 um, engine row at y = 699.82 um in the top's floorplan) has been read back alone, with all
 13 of its items passing. The ``make signoff`` run of release 1.3's commit read the views of that engine and of
-release 1.2's top back with all 27 items passing (``runs/views_readback.txt``). On the views of release 1.1
+release 1.2's top back with all 27 items passing, and the ``make signoff`` run of release 1.4's commit
+``892313b`` read its engine (703.34 x 560.32 um) and top (3,104.08 x 1,923.04 um) back with all 27 items
+passing (``runs/views_readback.txt``). On the views of release 1.1
 the read-back fails only the engine's outline item, and the top's outline item passes.
 
 The read-back also holds every rectangle of each level's abstract and every layer of its GDS inside the
@@ -157,8 +159,8 @@ Supplies
 
 The supplies are ``VPWR`` and ``VGND``. The SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside the
 top. The top's met5 straps cross the whole die and are its supply pins; the chip's grid joins them on met5.
-The static drop measured at sign-off is 1.44 mV at the top and 0.52 mV in an engine (the sign-off records),
-with 4 mW taken for each bank.
+The static drop measured at sign-off is 2.60 mV at the top and 0.44 mV in an engine in the ``make signoff``
+run of release 1.4's commit ``892313b`` (``runs/ir_share.txt``), with 4 mW taken for each bank.
 
 Clock and reset
 ---------------

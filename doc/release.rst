@@ -4,8 +4,10 @@ Abingdon-CORR releases
 Release 1.4
 -----------
 
-Release 1.4 cuts the correlator's power with nothing changed at the ports. It is in progress and not signed
-off; ``runs/power_1.4.rst`` records each step's figures.
+Release 1.4 cuts the correlator's power with nothing changed at the ports. Commit ``892313b`` is built and
+signed off by sign-off at both levels, with both power goals met and nothing pending, but is not released:
+the project's clock skew check reads a spread of 310.4 ps at ss against the specification's 300 ps
+(``runs/release_1.4.rst``). ``runs/power_1.4.rst`` records each step's figures.
 
 What changed
 ~~~~~~~~~~~~
@@ -21,29 +23,43 @@ What changed
   FIFO's new write registers (a write-data bit now drives four registers, each of them 16 words), the
   configuration, schedule, header, trailer and sequencer registers, the BIST address and result, and in the
   bank units and the collection each group by its own load. The IxQ holding registers and the read capture
-  flops stay on the free clock. The layout copies each gate whose registers spread, one copy a cluster.
+  flops stay on the free clock. The layout copies each gate whose registers spread, one copy a cluster, and
+  each gate or copy drives a clock buffer at the centre of its cluster (``892313b``).
 * Each engine accumulator's upper nine bits take a clock gate opened by a carry or borrow out of bit 4, a
   restart or reset; a word's gate opens at 9.19% of the workload's edges. The engine's outline grew to
   703.34 x 560.32 um at 58% utilization, and the top's west strip to 100 um (die 3,104.08 x 1,923.04 um,
   5.969 mm2).
+* The leaf balancing of the top's clock reaches gated registers through their gates, keeps each delay cell
+  in its leaf's region and judges a leaf that also drives cells of the tree over every sink below it.
+
+Gates added: 180 on the engine's accumulators (240 clock gates in the engine with the 60 row gates), and at
+the top 135 synthesized gates (16 of them the bank port gates) with 256 copies made by the layout and 375
+buffers behind them.
 
 Figures
 ~~~~~~~
 
+From ``make signoff`` of ``892313b`` on a clean clone, against release 1.3's signed-off figures. The split of
+the power by class is that of ``runs/power_1.4.rst``.
+
 ================================  ================================  ==========================================
-Figure                            Release 1.3                       Release 1.4 so far
+Figure                            Release 1.3                       Release 1.4 (``892313b``)
 ================================  ================================  ==========================================
-Engine power                      32.47 mW                          26.38 mW, ``SIGNOFF PASS``
-Top power                         270.64 mW                         204.46 mW at sign-off, whose top fails the
-                                                                    clock slew limits alone
-Banks' Liberty power              44.33 mW                          15.52 mW
-Top flops                         28.46 mW                          15.16 mW
+Engine power                      32.47 mW                          26.38 mW
+Top power                         270.64 mW                         199.87 mW
 Engine setup / hold               +1.042 / +0.050 ns                +1.014 / +0.057 ns
-Top setup / hold                  +0.815 / +0.101 ns                +0.841 / +0.077 ns
+Top setup / hold                  +0.815 / +0.101 ns                +1.335 / +0.064 ns
+Clock spread at ss                268.7 ps                          310.4 ps (limit 300, missed)
+Placed cells, design              112,160                           112,913
 ================================  ================================  ==========================================
 
-Open: the top's clock slew, the clean-checkout ``make signoff``, the release bars and the own checks on the
-final top (README, Open).
+What each step gained, by sign-off's power check: the accumulator gates took the engine from 32.47 to
+26.38 mW (6.09 mW, 24.36 mW over four engines); the top went from 271.75 mW (the folded RTL with release
+1.3's engines) to 204.46 mW (``b479cae``, with the new engines), so the bank port and register gates gained
+42.9 mW, in which the banks' Liberty power fell from 44.33 to 15.52 mW and the top's flops from 28.38 to
+15.16 mW; the gate buffers and the new leaf balancing then gave 199.87 mW.
+
+Open: the clock spread, and with it the release bars (README, Open).
 
 Release 1.3
 -----------

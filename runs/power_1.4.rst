@@ -22,7 +22,8 @@ Steps
 -----
 
 Each row is one level as routed after the step. Slack is sign-off's, worst over modes. Clock spread is the flat clock skew record at ss for release 1.3 and sign-off's clock skew
-figure for the folded top; the flow's leaf balancing left a spread of 0.433 ns at ss in the last row.
+figure for the folded top; the flow's leaf balancing left a spread of 0.433 ns at ss in the row of
+``b479cae``, and the last row's is the clock skew record of ``make signoff`` (``runs/release_1.4.rst``).
 
 =========================  ======  =========  ========  =======  ========  ========================
 Step                       Level   Power mW   Setup ns  Hold ns  Spread    Cells
@@ -34,6 +35,9 @@ Accumulator gates          engine  26.38      +1.014    +0.057             19,63
 (``36be338``)                                                              180 gates added
 Bank port and register     top     204.46     +0.841    +0.077             16,329 synthesized,
 gates (``b479cae``)                                                        135 gates, 242 copies
+Gate buffers, leaf         top     199.87     +1.335    +0.064   310.4 ps  16,317 synthesized,
+balancing (``892313b``)                                                    135 gates, 256 copies,
+                                                                           375 gate buffers
 =========================  ======  =========  ========  =======  ========  ========================
 
 The engine's figure is from ``make signoff-engine`` with ``--record`` on the routed engine, which gave
@@ -69,17 +73,37 @@ Top register gates and the clock tree
 The gated groups of the top are spread by the placer with their data, up to the die's width. A tree behind
 a gate came up to 2.7 ns later than the registers beside it, and the leaf balancing then delayed hundreds of
 leaves. The flow now copies each gate whose registers span more than 150 um or number more than 32, one copy
-for each cluster of at least 8, so that every gate drives its registers alone and the tree builder balances
-the gates' clock pins with the registers beside them (``flow/clock_gates.tcl``). Two groups were taken back
+for each cluster of at least 8, so that every gate drives its own cluster (through a buffer since
+``892313b``, below) and the tree builder balances the gates' clock pins with the registers beside them
+(``flow/clock_gates.tcl``). Two groups were taken back
 to the free clock: the IxQ holding registers, whose copies along the west strip came 1.2 ns late and
 overflowed the strip's routes, and the read capture flops, which stand in a row along each macro's edge.
+
+Gate buffers and the leaf balancing
+-----------------------------------
+
+The CI dry run's top of ``b479cae`` failed sign-off's clock slew limits: 2,449 of 6,685 clock pins over
+150 ps at tt (worst 524.71 ps at ``u_bank7.bist_addr0_q[2]``) and 32 pins over 0.75 ns at ss. Every pin
+over the limit hung on a clock gate or copy (a ``sdlclkp_4``, about as strong as a ``clkbuf_4``), which drove
+its cluster alone: 8 registers over up to 150 um already gave 152 ps on average, and bank 0's march gate,
+which had no copy and was never moved, stood 537 um from its registers. In ``892313b`` each gate and copy
+stands at the centre of its cluster and drives only a clock buffer there (``gate_bufferN``, 39 ``clkbuf_8``
+and 336 ``clkbuf_16`` by the cluster's estimated load), and a cluster of fewer than 16 registers is split
+further if it spans over 300 um (bank 7's march registers had spanned 760 um). Sign-off's clocks and
+electrical checks of the next routed top passed, and both slew rows left ``signoff/pending``.
+
+The leaf balancing then drove the spread up, from 0.359 to 0.61 ns in three passes, until three causes were
+found in the routed database and mended: a delay cell outside its leaf's region was legalized up to 263 um
+away (in the east strip) and came 1.7 ns late, so it now joins the region; a gate's buffer and the leaf in
+front of its gate were both delayed, so a gated register now hangs on the tree's cell in front of its gate;
+and a leaf that also drives cells of the tree moved every leaf below it, 0.4 to 0.7 ns past its estimate, so
+such a leaf is judged over every sink below it. With these the balancing settled at 0.310 ns on the flow's
+extraction, against 0.359 ns before it, and the skew check read the same 310.4 ps on sign-off's.
 
 What is not met
 ---------------
 
-The CI dry run's top fails sign-off's clock slew limits: 2,449 of 6,685 clock pins are over 150 ps at tt
-(worst 524.71 ps at ``u_bank7.bist_addr0_q[2]``), and 32 pins over 0.75 ns at ss, because a gate or copy
-drives up to 32 registers over up to 150 um with no buffer. Every other check of that run passed. Tighter
-clusters (16 registers, 60 um) gave 1,500 copies and a leaf balancing of over half an hour; a trial at 16
-registers and 100 um (270 copies) still left 32 pins over 0.75 ns at ss after routing, up to 1.06 ns on
-bank 7's march registers, so the cause is not the cluster size alone and is not yet found.
+The clock spread, 310.4 ps at ss against 300 ps (``runs/clock_skew.txt``): the earliest sinks are the own
+registers of tree cells that also drive cells below them, for which the balancing finds no delay that fits
+under the latest sink, and the latest is ``clk0`` of bank 5 behind its port gate. The power goals are met at
+both levels.
