@@ -39,8 +39,7 @@ buffers behind them.
 Figures
 ~~~~~~~
 
-From ``make signoff`` of ``892313b`` on a clean clone, against release 1.3's signed-off figures. The split of
-the power by class is that of ``runs/power_1.4.rst``.
+From ``make signoff`` of ``892313b`` on a clean clone, against release 1.3's signed-off figures.
 
 ================================  ================================  ==========================================
 Figure                            Release 1.3                       Release 1.4 (``892313b``)
@@ -52,6 +51,27 @@ Top setup / hold                  +0.815 / +0.101 ns                +1.335 / +0.
 Clock spread at ss                268.7 ps                          310.4 ps (limit 300, missed)
 Placed cells, design              112,160                           112,913
 ================================  ================================  ==========================================
+
+By class, from the power table (``make power-engine power-top``: the workload run on the routed netlists and
+the router's per-instance power), release 1.3's engine and the folded top of ``0193b0e`` against the build of
+``892313b`` (``runs/power_1.3_corr_engine.txt``, ``runs/power_1.4_folded_abingdon_corr.txt``,
+``runs/power_1.4_corr_engine.txt``, ``runs/power_1.4_abingdon_corr.txt``):
+
+=========================  ============  ============  ==============  ==============
+Class (power table, mW)    Engine 1.3    Engine 1.4    Top 1.3 (fold)  Top 1.4
+=========================  ============  ============  ==============  ==============
+Flops                      13.225        7.383         28.379          15.088
+Clock gates                0.552         1.064         0               1.216
+Clock tree                 6.533         5.709         23.255          17.555
+Repair                     2.904         2.478         11.195          10.448
+Hold and port buffers      0.131         0.133         0.493           0.522
+Logic                      9.124         9.605         2.098           2.010
+SRAM macros (Liberty)      -             -             44.329          15.463
+SRAM allowance             -             -             32.000          32.000
+Engines                    -             -             129.913         105.524
+Total                      32.468        26.372        271.661         199.826
+Sign-off's figure          32.47         26.38         271.75          199.87
+=========================  ============  ============  ==============  ==============
 
 What each step gained, by sign-off's power check: the accumulator gates took the engine from 32.47 to
 26.38 mW (6.09 mW, 24.36 mW over four engines); the top went from 271.75 mW (the folded RTL with release

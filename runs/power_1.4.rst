@@ -51,6 +51,26 @@ the banks' Liberty is 15.52 mW (44.33 before), the flops 15.16 mW and the clock 
 that top. That sign-off run ended ``SIGNOFF FAIL`` on the clocks and electrical checks alone
 (``runs/signoff_abingdon_corr_1.4_ci.txt``).
 
+The power table of the build of ``892313b`` (``runs/power_1.4_abingdon_corr.txt``, run on the clean clone
+after its ``make signoff``) reads 199.826 mW for the top against sign-off's 199.873 mW, and 26.372 mW for
+the engine (``runs/power_1.4_corr_engine.txt``). By class:
+
+=========================  ============  ============  ==============  ==============
+Class (power table, mW)    Engine 1.3    Engine 1.4    Top 1.3 (fold)  Top 1.4
+=========================  ============  ============  ==============  ==============
+Flops                      13.225        7.383         28.379          15.088
+Clock gates                0.552         1.064         0               1.216
+Clock tree                 6.533         5.709         23.255          17.555
+Repair                     2.904         2.478         11.195          10.448
+Hold and port buffers      0.131         0.133         0.493           0.522
+Logic                      9.124         9.605         2.098           2.010
+SRAM macros (Liberty)      -             -             44.329          15.463
+SRAM allowance             -             -             32.000          32.000
+Engines                    -             -             129.913         105.524
+Total                      32.468        26.372        271.661         199.826
+Sign-off's figure          32.47         26.38         271.75          199.87
+=========================  ============  ============  ==============  ==============
+
 Bank clocks
 -----------
 
