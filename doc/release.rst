@@ -79,7 +79,8 @@ What each step gained, by sign-off's power check: the accumulator gates took the
 42.9 mW, in which the banks' Liberty power fell from 44.33 to 15.52 mW and the top's flops from 28.38 to
 15.16 mW; the gate buffers and the new leaf balancing then gave 199.87 mW.
 
-Open: the clock spread, and with it the release bars (README, Open).
+The release bars (``signoff run --release``) passed at both levels on that build. Open: the clock spread
+(README, Open).
 
 Release 1.3
 -----------

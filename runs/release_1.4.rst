@@ -68,4 +68,24 @@ the balancing judges over every sink below them and for which no delay fits. At 
 Release bars
 ------------
 
-Not run on this build at the time of this record: the release bars presume a build whose every check passes.
+On that build, the two levels were then run with the release bars, one after the other, each in a folder of
+its own::
+
+    signoff run signoff/corr_engine.toml --release -j 8 --out build/release/corr_engine
+    signoff run signoff/abingdon_corr.toml --release -j 8 --out build/release/abingdon_corr
+
+======================  ==============================================  ======================================
+Configuration           Verdict                                         Time
+======================  ==============================================  ======================================
+``corr_engine``         SIGNOFF PASS, 29 passed, 5 not applicable       about 13 min
+``abingdon_corr``       SIGNOFF PASS, 32 passed, 2 not applicable       about 37 min
+======================  ==============================================  ======================================
+
+The record check found every figure of both within the limits of ``runs/signoff.csv`` (19 and 20 items).
+The engine's draw leaves mutant 29 (an upper-bit enable held at 1, proved equal by ``make
+prove-upper-clock``) and control mutant 99 (the reset term of a row's clock enable held at 0, the class that
+``make prove-row-clock`` proves equal). The top's draw leaves mutant 10, a constant bit inverted in the BIST
+controller's ``DRAIN`` state in the logic of ``clear_q``, the class of release 1.3's mutant 8, which only a
+faulty memory shows and the BIST fault bench catches. The full output is in
+``runs/release_1.4_corr_engine.txt`` and ``runs/release_1.4_abingdon_corr.txt``. These bars pass on a build
+that still misses the clock spread, which no sign-off check holds; release 1.4 is not released for that miss.
