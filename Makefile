@@ -372,21 +372,23 @@ prove-units-bad:
 	@echo "a collection stage whose gate opens one cycle late is found not equivalent to release 1.3"
 
 # The bank unit is proved equal at its ports to release 1.3, from two reset edges, by the open prover, which
-# stands in for the equivalence checker on this unit. Banks 0 and 7 are proved, whose phase reset values lie
-# furthest apart; the others differ from them only in that value and the bank index. Only the prover's PASS passes, and a time-out or any other
-# end fails. The bad run takes request registers that read-modify-write reads no longer clock, and a bounded check of 40 steps of
-# the global clock (20 cycles of clk) must find the difference.
+# stands in for the equivalence checker on this unit, for each of the eight banks (BANK sets the phase reset
+# value and the bank index), two at a time. Only the prover's PASS passes, and a time-out or any other end
+# fails. The bad run takes request registers that read-modify-write reads no longer clock, and a bounded check
+# of 40 steps of the global clock (20 cycles of clk) must find the difference.
 .PHONY: prove-bank-unit prove-bank-unit-bad
 BANK_PROOF_DIR = $(PROOF_DIR)/bank_unit
 BANK_BAD = bank_request_gate_no_dump
 BANK_BAD_DEPTH = 40
 
-BANK_PROOFS = 0 7
+BANK_PROOFS = 0 1 2 3 4 5 6 7
+BANK_PROOF_JOBS = 2
 
 prove-bank-unit:
-	@for bank in $(BANK_PROOFS); do \
-	  $(PYTHON) scripts/prove_bank_unit.py --bank $$bank --timeout 900 --work $(BANK_PROOF_DIR)/bank$$bank || exit 1; \
-	done
+	@mkdir -p $(BANK_PROOF_DIR)
+	@printf '%s\n' $(BANK_PROOFS) | xargs -P $(BANK_PROOF_JOBS) -I BANK sh -c \
+	  '$(PYTHON) scripts/prove_bank_unit.py --bank BANK --timeout 900 --work $(BANK_PROOF_DIR)/bankBANK \
+	   > $(BANK_PROOF_DIR)/bankBANK.txt 2>&1; status=$$?; cat $(BANK_PROOF_DIR)/bankBANK.txt; exit $$status'
 
 prove-bank-unit-bad:
 	@status=0; \
@@ -750,15 +752,15 @@ equiv-layout-engine-bad:
 # the lanes beside them take CI_SIDE_THREADS, so that a phase asks for no more than the machine's cores.
 CI_SETUP = check-tools lock check-map lint check-lag-product
 # phase 1: the RTL's checks and proofs beside the layout of both levels
-CI_RTL = design-engine design-top prove-engine-release prove-engine-release-bad \
-         prove-row-clock prove-upper-clock check-bank-gate-bad prove-units prove-units-bad \
-         prove-bank-unit prove-bank-unit-bad
+CI_RTL = design-engine design-top prove-engine-release prove-row-clock prove-upper-clock check-bank-gate-bad
 CI_LAYOUT = check-sram-lef place-engine place-top route-engine route-top views-engine gds-engine check-route \
             check-route-spoil
-# phase 2: sign-off's routed checks beside the own checks on the routed levels
+# phase 2: sign-off's routed checks beside the own checks on the routed levels, and the unit proofs, which read
+# only the RTL, where the second phase's lanes have time to spare
 CI_ROUTED = check-routed early
 CI_CHECKS = equiv-engine equiv-top equiv-layout-engine equiv-layout-top check-floorplan check-floorplan-spoils \
-            check-scan check-x check-x-bad check-latency check-bist-netlist
+            check-scan check-x check-x-bad check-latency check-bist-netlist \
+            prove-units prove-units-bad prove-bank-unit prove-bank-unit-bad prove-engine-release-bad
 CI_STEPS = $(CI_SETUP) $(CI_RTL) $(CI_LAYOUT) $(CI_ROUTED) $(CI_CHECKS)
 CI_DIR = build/ci
 CI_SIDE_THREADS = 6

@@ -580,7 +580,10 @@ of ``rst_n`` low, with ``scan_en`` held at 0 and added unread to a reference uni
 no reset sets power up arbitrary in both designs, so the proof may choose their values after the reset. Each
 unit has its own folder under ``build/proofs/units`` and one line of result, and the target fails at its end
 if any unit failed. The bank unit is proved on its own by ``make prove-bank-unit``, because the equivalence
-checker gave no answer for it.
+checker gave no answer for it: a miter of both releases, proved by an open model checker (signal
+correspondence, then property-directed reachability) from arbitrary register values and two reset edges, for
+each of the eight banks, two at a time, each with its own folder and result line; only a proof passes, and a
+time-out fails. ``make prove-bank-unit-bad`` must find the difference that its patch makes.
 
 The proof-only sources in ``tests/cases/unit_proofs`` are read into both designs, and a unit that has a file
 ``UNIT_observed.sv`` there is proved through it:

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Proof of the bank unit against its release 1.3 RTL at the ports of bank_unit_observed, from arbitrary register
-values and two edges of rst_n low, with Yosys and SymbiYosys: a miter of both releases, proved by abc pdr, or
-checked to a bounded depth.
+values and two edges of rst_n low, with Yosys and SymbiYosys: a miter of both releases, proved by abc pdr after
+ABC's signal correspondence, or checked to a bounded depth.
 Exit 0 when the prover proves the two equal, 1 when it finds a difference, 2 for any other end."""
 
 import argparse
@@ -168,7 +168,10 @@ write_json miter.json
         engine = "smtbmc yices"
     else:
         mode = "mode prove"
-        engine = "abc pdr"
+        # Signal correspondence (scorr) first merges the signals of both designs that induction from the initial
+        # state shows equal, and leaves PDR the registers that differ. PDR alone took 99 s for bank 0 and 676 s
+        # for bank 7 on one run and ran past 900 s for bank 7 on another.
+        engine = "abc scorr; pdr"
     with open(os.path.join(work, "bank_unit.sby"), "w") as handle:
         handle.write(f"""[options]
 {mode}
