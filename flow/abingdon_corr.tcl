@@ -149,8 +149,15 @@ set clock_balance_sample 64
 # 80 ps of the specification's 300 ps for the difference between the flow's extraction and sign-off's, which
 # read the top's spread 35 ps wider. Each pass judges its edits on placement estimates, and the next one
 # mends what the extracted wires show after routing; two passes left the spread 3 ps outside the window.
+# A last round then gives a weaker buffer to each cluster behind a clock gate whose earliest register still
+# comes more than the window ahead of the latest sink, and delay cells to one still more than 270 ps ahead,
+# kept 60 ps short of the latest sink. On trial, such delay cells came out 11 to 24 ps later on the routed
+# wires than estimated on the clusters of one to four registers that lie so far ahead, but 40 to 120 ps later
+# on the readout FIFO's clusters of eight, which lie within 270 ps.
 set clock_leaf_window 0.22
 set clock_balance_passes 3
+set clock_gate_far_window 0.27
+set clock_gate_insert_margin 0.06
 
 # Leaves within 30 ps of the latest sink first take a stronger cell where one makes them earlier. An early leaf
 # is delayed only as far as 40 ps short of the latest sink, since a delay cell judged on placement estimates

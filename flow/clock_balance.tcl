@@ -322,6 +322,55 @@ proc leaf_slew {leaf pins} {
     return $worst
 }
 
+# Delays one leaf's sinks by delay cells (of delay_cells) in front of it or by a weaker cell of its own function
+# in its place, step by step, each step keeping the edit that leaves the smallest shortfall, until they are
+# lifted by need (ns); an edit that would lift them past room or their slew past slew_limit is not made.
+# Trials are judged under placement estimates. Returns the edits made, the lift reached and the trials refused
+# for the room and for the slew.
+proc lift_leaf {leaf pins engine_paths need room slew_limit delay_cells} {
+    set base [lindex [leaf_range $pins $engine_paths] 0]
+    set lift 0.0
+    set made {}
+    set past_room 0
+    set past_slew 0
+    while {$lift < $need} {
+        set best ""
+        set best_lift $lift
+        set candidates [lmap cell $delay_cells { list insert [[ord::get_db] findMaster $cell] }]
+        foreach master [weaker_masters $leaf] {
+            lappend candidates [list swap $master]
+        }
+        foreach edit $candidates {
+            if {[lindex $edit 0] eq "insert"} {
+                set edit [list insert [[lindex $edit 1] getName]]
+            }
+            set undo [apply_edit $leaf $edit]
+            estimate_parasitics -placement
+            set trial_lift [expr {[lindex [leaf_range $pins $engine_paths] 0] - $base}]
+            set trial_slew [leaf_slew $leaf $pins]
+            undo_edit $leaf $undo
+            if {$trial_lift > $room} {
+                incr past_room
+                continue
+            }
+            if {$trial_slew > $slew_limit} {
+                incr past_slew
+                continue
+            }
+            if {$trial_lift <= $lift} continue
+            if {$best eq "" || abs($need - $trial_lift) < abs($need - $best_lift)} {
+                set best $edit
+                set best_lift $trial_lift
+            }
+        }
+        if {$best eq ""} break
+        apply_edit $leaf $best
+        lappend made [edit_name $best]
+        set lift $best_lift
+    }
+    list $made $lift $past_room $past_slew
+}
+
 # Arrivals come from the parasitics loaded when it is called; each trial edit is judged by the change it makes
 # to the leaf's earliest sink under placement estimates, so the caller loads its parasitics again afterwards.
 # A leaf is delayed by delay cells in front of it or by a weaker cell of its own function in its place, and
@@ -444,48 +493,9 @@ proc balance_clock_leaves {window report_file} {
         set need [expr {$floor - $low}]
         set room [expr {$latest - $high - $clock_balance_margin}]
         set slew_limit [expr {max($clock_sink_slew, [leaf_slew $leaf $pins])}]
-        set base [lindex [leaf_range $pins $engine_paths] 0]
-        set lift 0.0
-        set made {}
-        set past_room 0
-        set past_slew 0
-        # Each step keeps the edit that leaves the smallest shortfall.
-        while {$lift < $need} {
-            set best ""
-            set best_lift $lift
-            set candidates [lmap cell $clock_delay_cells { list insert [[ord::get_db] findMaster $cell] }]
-            foreach master [weaker_masters $leaf] {
-                lappend candidates [list swap $master]
-            }
-            foreach edit $candidates {
-                if {[lindex $edit 0] eq "insert"} {
-                    set edit [list insert [[lindex $edit 1] getName]]
-                }
-                set undo [apply_edit $leaf $edit]
-                estimate_parasitics -placement
-                set trial_lift [expr {[lindex [leaf_range $pins $engine_paths] 0] - $base}]
-                set trial_slew [leaf_slew $leaf $pins]
-                undo_edit $leaf $undo
-                if {$trial_lift > $room} {
-                    incr past_room
-                    continue
-                }
-                if {$trial_slew > $slew_limit} {
-                    incr past_slew
-                    continue
-                }
-                if {$trial_lift <= $lift} continue
-                if {$best eq "" || abs($need - $trial_lift) < abs($need - $best_lift)} {
-                    set best $edit
-                    set best_lift $trial_lift
-                }
-            }
-            if {$best eq ""} break
-            incr edits
-            apply_edit $leaf $best
-            lappend made [edit_name $best]
-            set lift $best_lift
-        }
+        lassign [lift_leaf $leaf $pins $engine_paths $need $room $slew_limit $clock_delay_cells] \
+            made lift past_room past_slew
+        incr edits [llength $made]
         if {[llength $made] && [dict exists $::leaf_below $leaf]} {
             foreach other [dict get $::leaf_below $leaf] {
                 dict set covered $other 1
@@ -494,6 +504,75 @@ proc balance_clock_leaves {window report_file} {
         estimate_parasitics -placement
         puts $report [format "%-36s %d sinks at %.4f to %.4f ns, %.4f ns short: %s, %.4f ns later" \
             [$leaf getName] [llength $pins] $low $high $need [expr {[llength $made] ? [join $made ", "] : \
+            "no edit fits ($past_room trials past the room, $past_slew past the slew limit)"}] $lift]
+    }
+    puts $report "$edits edits"
+    close $report
+    return $edits
+}
+
+# clusters behind the top's clock gates
+# The leaves' balancing moves the registers behind a gate with the leaf in front of the gate, and leaves early a
+# gate's cluster whose leaf has no room, because it also drives the tree below it or its other sinks are late.
+# Before this pass, in the top's build of the 892313b commit, every top sink earlier than 4.666 ns at the slow
+# corner was such a cluster, the earliest 76 ps ahead of the earliest register that a leaf drives itself. Each
+# cluster whose earliest register comes more than the window ahead of the latest sink is therefore delayed on
+# its own, first by a weaker buffer in place of its gate's buffer, which moves no other sink. A cluster still
+# more than far_window ahead may then take delay cells between its gate and the buffer, kept insert_margin
+# short of the latest sink. Given to every early cluster and kept only the leaves' margin short, such delay
+# cells came out up to 120 ps later on the routed wires than estimated and took the latest sink from 4.901 to
+# 5.013 ns; weaker buffers alone left the earliest cluster 90 ps short.
+proc balance_gate_clusters {window far_window insert_margin report_file} {
+    global clock_sink_slew clock_balance_margin clock_delay_cells
+    set engine_paths [engine_tree_paths]
+    set latest -1e9
+    dict for {leaf pins} [clock_leaves] {
+        set latest [expr {max($latest, [lindex [leaf_range $pins $engine_paths] 1])}]
+    }
+    set floor [expr {$latest - $window}]
+    set clusters {}
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match gate_buffer* [$inst getName]]} continue
+        incr count
+        set pins {}
+        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        dict set ::leaf_loads $inst $pins
+        lassign [leaf_range $pins $engine_paths] low high
+        if {$low < $floor} {
+            dict set clusters $inst [list $pins $low $high]
+        }
+    }
+    set report [open $report_file a]
+    puts $report [format "%d gate clusters, %d with a sink before %.4f ns (latest sink %.4f ns, window %.3f ns;\
+        delay cells where more than %.3f ns ahead, %.3f ns short of the latest)" $count [dict size $clusters] $floor \
+        $latest $window $far_window $insert_margin]
+    if {[dict size $clusters]} {
+        estimate_parasitics -placement
+    }
+    set edits 0
+    dict for {buffer entry} $clusters {
+        lassign $entry pins low high
+        set need [expr {$floor - $low}]
+        set room [expr {$latest - $high - $clock_balance_margin}]
+        set slew_limit [expr {max($clock_sink_slew, [leaf_slew $buffer $pins])}]
+        lassign [lift_leaf $buffer $pins $engine_paths $need $room $slew_limit {}] made lift past_room past_slew
+        set short [expr {$latest - $far_window - ($low + $lift)}]
+        if {$short > 0} {
+            set room [expr {$latest - ($high + $lift) - $insert_margin}]
+            lassign [lift_leaf $buffer $pins $engine_paths $short $room $slew_limit $clock_delay_cells] \
+                more extra more_room more_slew
+            lappend made {*}$more
+            set lift [expr {$lift + $extra}]
+            incr past_room $more_room
+            incr past_slew $more_slew
+        }
+        incr edits [llength $made]
+        puts $report [format "%-36s %d sinks at %.4f to %.4f ns, %.4f ns short: %s, %.4f ns later" \
+            [$buffer getName] [llength $pins] $low $high $need [expr {[llength $made] ? [join $made ", "] : \
             "no edit fits ($past_room trials past the room, $past_slew past the slew limit)"}] $lift]
     }
     puts $report "$edits edits"

@@ -139,6 +139,12 @@ if {[info exists clock_leaf_window]} {
         }
         if {!$::balance_added} break
     }
+    if {[$block findInst gate_buffer1] ne "NULL"} {
+        eco_round "clock gate clusters" {
+            balance_gate_clusters $clock_leaf_window $clock_gate_far_window $clock_gate_insert_margin \
+                $report_dir/clock_balance.txt
+        }
+    }
     set report [open $report_dir/clock_balance.txt a]
     puts $report "after balancing:"
     close $report
