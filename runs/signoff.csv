@@ -4,19 +4,19 @@ abingdon_corr,bench_lag_products_per_cycle,360
 abingdon_corr,bench_lags,3
 abingdon_corr,bench_window_end_ns,204885
 abingdon_corr,bench_window_start_ns,20565
-abingdon_corr,cell_area_um2,327080
+abingdon_corr,cell_area_um2,326892
 abingdon_corr,core_area_um2,5.9418e+06
 abingdon_corr,die_area_um2,5.96927e+06
 abingdon_corr,excepted_endpoints,0
 abingdon_corr,exceptions,2
-abingdon_corr,hold_slack_ns,0.063873
+abingdon_corr,hold_slack_ns,0.070359
 abingdon_corr,period_ns,10
-abingdon_corr,power_mw,199.873
-abingdon_corr,setup_slack_ns,1.33545
+abingdon_corr,power_mw,199.864
+abingdon_corr,setup_slack_ns,1.33546
 abingdon_corr,synth_cells,16317
 abingdon_corr,throughput_per_lag,120
 abingdon_corr,timed_endpoints,43628
-abingdon_corr,wire_length_um,2.32608e+06
+abingdon_corr,wire_length_um,2.32614e+06
 abingdon_corr_eco,bench_cycles,21388
 abingdon_corr_eco,bench_lag_products_per_cycle,360
 abingdon_corr_eco,bench_lags,3
