@@ -68,7 +68,7 @@ south banks are unrotated and the north banks mirrored about the x axis. That ru
 (703.34 x 546.72 um, engine row at y = 699.82 um in the top's floorplan) has been read back alone, with all
 13 of its items passing. The ``make signoff`` run of release 1.3's commit read the views of that engine and of
 release 1.2's top back with all 27 items passing, and the ``make signoff`` run of release 1.4's commit
-``892313b`` read its engine (703.34 x 560.32 um) and top (3,104.08 x 1,923.04 um) back with all 27 items
+``5442472`` read its engine (703.34 x 560.32 um) and top (3,104.08 x 1,923.04 um) back with all 27 items
 passing (``runs/views_readback.txt``). On the views of release 1.1
 the read-back fails only the engine's outline item, and the top's outline item passes.
 
@@ -160,17 +160,17 @@ Supplies
 The supplies are ``VPWR`` and ``VGND``. The SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside the
 top. The top's met5 straps cross the whole die and are its supply pins; the chip's grid joins them on met5.
 The static drop measured at sign-off is 2.60 mV at the top and 0.44 mV in an engine in the ``make signoff``
-run of release 1.4's commit ``892313b`` (``runs/ir_share.txt``), with 4 mW taken for each bank.
+run of release 1.4's commit ``5442472`` (``runs/ir_share.txt``), with 4 mW taken for each bank.
 
 Clock and reset
 ---------------
 
 ``clk`` is the only clock. It enters at mid-west and reaches every register and bank clock pin of the top and
-the engines between 4.47 and 4.74 ns after the pin at the slow corner, and between 1.65 and 1.77 ns at the
-fast corner, through the trunk that the specification's Clocking section gives (release 1.2 build, clock skew
-record). The engines are balanced into that tree from their own insertion delay, 1.51 to 1.59 ns from the pin
-to the registers at the slow corner (the minimum and maximum clock tree paths of the engine's timing view at an
-input slew of 0.1 ns). ``rst_n`` is synchronous to ``clk``, registered at the west edge, and must be low for at
+the engines between 4.63 and 4.90 ns after the pin at the slow corner, and between 1.70 and 1.84 ns at the
+fast corner, through the trunk that the specification's Clocking section gives (release 1.4, clock skew
+record). The engines are balanced into that tree from their own insertion delay, 1.86 to 1.99 ns from the pin
+to the registers at the slow corner (the minimum and maximum clock tree paths of the release 1.4 engine's
+timing view at an input slew of 0.1 ns). ``rst_n`` is synchronous to ``clk``, registered at the west edge, and must be low for at
 least four edges.
 
 From release 1.4 each of the 16 bank clock pins ``clk0`` and ``clk1`` is driven by a clock gate of its own

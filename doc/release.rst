@@ -4,9 +4,10 @@ Abingdon-CORR releases
 Release 1.4
 -----------
 
-Release 1.4 cuts the correlator's power with nothing changed at the ports. Commit ``892313b`` is built and
-signed off by sign-off at both levels, with both power goals met and nothing pending, but is not released:
-the project's clock skew check reads a spread of 310.4 ps at ss against the specification's 300 ps
+Release 1.4 cuts the correlator's power with nothing changed at the ports. Release 1.4 is commit
+``5442472``. One ``make signoff`` run of that commit on a clean clone with an empty build folder gave
+``SIGNOFF PASS`` at both levels with both power goals met, passed every project check, the clock skew check
+among them, with nothing left in ``signoff/pending``, and the release bars then passed at both levels
 (``runs/release_1.4.rst``). ``runs/power_1.4.rst`` records each step's figures.
 
 What changed
@@ -30,7 +31,12 @@ What changed
   703.34 x 560.32 um at 58% utilization, and the top's west strip to 100 um (die 3,104.08 x 1,923.04 um,
   5.969 mm2).
 * The leaf balancing of the top's clock reaches gated registers through their gates, keeps each delay cell
-  in its leaf's region and judges a leaf that also drives cells of the tree over every sink below it.
+  in its leaf's region and judges a leaf that also drives cells of the tree over every sink below it. A last
+  round delays on its own each cluster behind a gate that stays early, by a weaker buffer in place of the
+  gate's buffer and, for the five clusters more than 270 ps ahead of the latest sink, a delay cell between
+  gate and buffer (``5442472``, ``runs/clock_gate_clusters_1.4.rst``).
+* The units that take a gate are proved equal at their ports to release 1.3 from reset (``make prove-units``),
+  and the bank unit, on an open prover, for each of the eight banks (``make prove-bank-unit``).
 
 Gates added: 180 on the engine's accumulators (240 clock gates in the engine with the 60 row gates), and at
 the top 135 synthesized gates (16 of them the bank port gates) with 256 copies made by the layout and 375
@@ -39,48 +45,51 @@ buffers behind them.
 Figures
 ~~~~~~~
 
-From ``make signoff`` of ``892313b`` on a clean clone, against release 1.3's signed-off figures.
+From ``make signoff`` of ``5442472`` on a clean clone, against release 1.3's signed-off figures, with the
+build of ``892313b`` beside them.
 
-================================  ================================  ==========================================
-Figure                            Release 1.3                       Release 1.4 (``892313b``)
-================================  ================================  ==========================================
-Engine power                      32.47 mW                          26.38 mW
-Top power                         270.64 mW                         199.87 mW
-Engine setup / hold               +1.042 / +0.050 ns                +1.014 / +0.057 ns
-Top setup / hold                  +0.815 / +0.101 ns                +1.335 / +0.064 ns
-Clock spread at ss                268.7 ps                          310.4 ps (limit 300, missed)
-Placed cells, design              112,160                           112,913
-================================  ================================  ==========================================
+================================  ==================  ==================  ==============================
+Figure                            Release 1.3         ``892313b``         Release 1.4 (``5442472``)
+================================  ==================  ==================  ==============================
+Engine power                      32.47 mW            26.38 mW            26.38 mW
+Top power                         270.64 mW           199.87 mW           199.86 mW
+Engine setup / hold               +1.042 / +0.050 ns  +1.014 / +0.057 ns  +1.014 / +0.057 ns
+Top setup / hold                  +0.815 / +0.101 ns  +1.335 / +0.064 ns  +1.335 / +0.070 ns
+Clock spread at ss                268.7 ps            310.4 ps (missed)   269.9 ps (limit 300)
+Clock spread at ff                123.6 ps            137.8 ps            134.3 ps
+Placed cells, design              112,160             112,913             112,918
+================================  ==================  ==================  ==============================
 
 By class, from the power table (``make power-engine power-top``: the workload run on the routed netlists and
-the router's per-instance power), release 1.3's engine and the folded top of ``0193b0e`` against the build of
-``892313b`` (``runs/power_1.3_corr_engine.txt``, ``runs/power_1.4_folded_abingdon_corr.txt``,
+the router's per-instance power), release 1.3's engine and the folded top of ``0193b0e`` against release
+1.4 (``runs/power_1.3_corr_engine.txt``, ``runs/power_1.4_folded_abingdon_corr.txt``,
 ``runs/power_1.4_corr_engine.txt``, ``runs/power_1.4_abingdon_corr.txt``):
 
 =========================  ============  ============  ==============  ==============
 Class (power table, mW)    Engine 1.3    Engine 1.4    Top 1.3 (fold)  Top 1.4
 =========================  ============  ============  ==============  ==============
-Flops                      13.225        7.383         28.379          15.088
-Clock gates                0.552         1.064         0               1.216
-Clock tree                 6.533         5.709         23.255          17.555
+Flops                      13.225        7.383         28.379          15.087
+Clock gates                0.552         1.064         0               1.214
+Clock tree                 6.533         5.709         23.255          17.548
 Repair                     2.904         2.478         11.195          10.448
 Hold and port buffers      0.131         0.133         0.493           0.522
 Logic                      9.124         9.605         2.098           2.010
 SRAM macros (Liberty)      -             -             44.329          15.463
 SRAM allowance             -             -             32.000          32.000
 Engines                    -             -             129.913         105.524
-Total                      32.468        26.372        271.661         199.826
-Sign-off's figure          32.47         26.38         271.75          199.87
+Total                      32.468        26.372        271.661         199.817
+Sign-off's figure          32.47         26.38         271.75          199.86
 =========================  ============  ============  ==============  ==============
 
 What each step gained, by sign-off's power check: the accumulator gates took the engine from 32.47 to
 26.38 mW (6.09 mW, 24.36 mW over four engines); the top went from 271.75 mW (the folded RTL with release
 1.3's engines) to 204.46 mW (``b479cae``, with the new engines), so the bank port and register gates gained
 42.9 mW, in which the banks' Liberty power fell from 44.33 to 15.52 mW and the top's flops from 28.38 to
-15.16 mW; the gate buffers and the new leaf balancing then gave 199.87 mW.
+15.16 mW; the gate buffers and the new leaf balancing then gave 199.87 mW (``892313b``), and the last
+balancing round, which brought the clock spread from 310.4 to 269.9 ps, 199.86 mW.
 
-The release bars (``signoff run --release``) passed at both levels on that build. Open: the clock spread
-(README, Open).
+The release bars (``signoff run --release``) passed at both levels on that build (``runs/release_1.4.rst``).
+Open items are listed in the README.
 
 Release 1.3
 -----------

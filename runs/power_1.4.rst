@@ -23,7 +23,8 @@ Steps
 
 Each row is one level as routed after the step. Slack is sign-off's, worst over modes. Clock spread is the flat clock skew record at ss for release 1.3 and sign-off's clock skew
 figure for the folded top; the flow's leaf balancing left a spread of 0.433 ns at ss in the row of
-``b479cae``, and the last row's is the clock skew record of ``make signoff`` (``runs/release_1.4.rst``).
+``b479cae``, and the last two rows' are the clock skew records of the ``make signoff`` runs of ``892313b``
+and ``5442472`` (``runs/release_1.4.rst``).
 
 =========================  ======  =========  ========  =======  ========  ========================
 Step                       Level   Power mW   Setup ns  Hold ns  Spread    Cells
@@ -38,6 +39,8 @@ gates (``b479cae``)                                                        135 g
 Gate buffers, leaf         top     199.87     +1.335    +0.064   310.4 ps  16,317 synthesized,
 balancing (``892313b``)                                                    135 gates, 256 copies,
                                                                            375 gate buffers
+Gate clusters balanced     top     199.86     +1.335    +0.070   269.9 ps  25,698 placed (25,693)
+(``5442472``, release)
 =========================  ======  =========  ========  =======  ========  ========================
 
 The engine's figure is from ``make signoff-engine`` with ``--record`` on the routed engine, which gave
@@ -51,24 +54,28 @@ the banks' Liberty is 15.52 mW (44.33 before), the flops 15.16 mW and the clock 
 that top. That sign-off run ended ``SIGNOFF FAIL`` on the clocks and electrical checks alone
 (``runs/signoff_abingdon_corr_1.4_ci.txt``).
 
-The power table of the build of ``892313b`` (``runs/power_1.4_abingdon_corr.txt``, run on the clean clone
-after its ``make signoff``) reads 199.826 mW for the top against sign-off's 199.873 mW, and 26.372 mW for
-the engine (``runs/power_1.4_corr_engine.txt``). By class:
+The power table of the build of ``892313b``, run on its clean clone after its ``make signoff``, read
+199.826 mW for the top against sign-off's 199.873 mW. That of release 1.4 (``5442472``,
+``runs/power_1.4_abingdon_corr.txt``, run on the clean clone after its ``make signoff``) reads 199.817 mW
+for the top against sign-off's 199.864 mW, and 26.372 mW for the engine against 26.380
+(``runs/power_1.4_corr_engine.txt``); the last balancing round's 5 delay cells and 24 weaker gate buffers
+changed the top's clock tree class from 17.555 to 17.548 mW and its clock gates from 1.216 to 1.214 mW. By
+class:
 
 =========================  ============  ============  ==============  ==============
 Class (power table, mW)    Engine 1.3    Engine 1.4    Top 1.3 (fold)  Top 1.4
 =========================  ============  ============  ==============  ==============
-Flops                      13.225        7.383         28.379          15.088
-Clock gates                0.552         1.064         0               1.216
-Clock tree                 6.533         5.709         23.255          17.555
+Flops                      13.225        7.383         28.379          15.087
+Clock gates                0.552         1.064         0               1.214
+Clock tree                 6.533         5.709         23.255          17.548
 Repair                     2.904         2.478         11.195          10.448
 Hold and port buffers      0.131         0.133         0.493           0.522
 Logic                      9.124         9.605         2.098           2.010
 SRAM macros (Liberty)      -             -             44.329          15.463
 SRAM allowance             -             -             32.000          32.000
 Engines                    -             -             129.913         105.524
-Total                      32.468        26.372        271.661         199.826
-Sign-off's figure          32.47         26.38         271.75          199.87
+Total                      32.468        26.372        271.661         199.817
+Sign-off's figure          32.47         26.38         271.75          199.86
 =========================  ============  ============  ==============  ==============
 
 Bank clocks
@@ -120,10 +127,18 @@ and a leaf that also drives cells of the tree moved every leaf below it, 0.4 to 
 such a leaf is judged over every sink below it. With these the balancing settled at 0.310 ns on the flow's
 extraction, against 0.359 ns before it, and the skew check read the same 310.4 ps on sign-off's.
 
+The last round
+--------------
+
+In ``892313b`` every top sink earlier than 4.666 ns at ss was a cluster behind a clock gate whose leaf had
+no room. A last ECO round now gives each cluster still more than 220 ps ahead of the latest sink a weaker
+buffer in place of its gate's buffer where one keeps the slew limit (24 clusters), and the five that lay
+more than 270 ps ahead a delay cell between gate and buffer
+(``runs/clock_gate_clusters_1.4.rst``). The spread came to 269.9 ps at ss in the flow and in the skew check
+alike, 134.3 ps at ff, for 5 more cells and 0.01 mW less at the top (``5442472``).
+
 What is not met
 ---------------
 
-The clock spread, 310.4 ps at ss against 300 ps (``runs/clock_skew.txt``): the earliest sinks are the own
-registers of tree cells that also drive cells below them, for which the balancing finds no delay that fits
-under the latest sink, and the latest is ``clk0`` of bank 5 behind its port gate. The power goals are met at
-both levels.
+The power goals and the clock spread are met at both levels. The IxQ holding registers and the read capture
+flops are not gated, and the flow's own leaf window of 220 ps is not met (269.9 ps).

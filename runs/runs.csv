@@ -53,5 +53,7 @@ eco_1_3_random_cuts,abingdon_corr_eco,3,ECO routed (flow); cut points by random 
 eco_1_3_proved_cuts,abingdon_corr_eco,3,ECO routed (flow); cut points proved; equivalent; clocks failed at 153.47 ps (sign-off),+0.905 (sign-off),0,+0.101,0,0,,3074.18 x 1923.04,Release 1.3 ECO: the trailer's count of zero-filled slots
 release_1_3,corr_engine,3,sign-off PASS and release bars (clean rebuild),+1.042,0,+0.050,0,0,215050,703.34 x 546.72,Release 1.3 ECO: the trailer's count of zero-filled slots
 release_1_3,abingdon_corr_eco,3,sign-off PASS and release bars (clean rebuild); 94 cells added; 0 moved,+0.815,0,+0.101,0,0,327458,3074.18 x 1923.04,Release 1.3 ECO: the trailer's count of zero-filled slots
-release_1_4_build,corr_engine,3,sign-off PASS and release bars (clean rebuild of 892313b); power 26.38 mW,+1.014,0,+0.057,0,0,220460,703.34 x 560.32,Release 1.4 build: power recovery (not released)
-release_1_4_build,abingdon_corr,3,sign-off PASS and release bars (clean rebuild of 892313b); power 199.87 mW; clock spread 310.4 ps flat (missed),+1.335,0,+0.064,0,0,327080,3104.08 x 1923.04,Release 1.4 build: power recovery (not released)
+release_1_4_build,corr_engine,3,sign-off PASS and release bars (clean rebuild of 892313b); power 26.38 mW,+1.014,0,+0.057,0,0,220460,703.34 x 560.32,Release 1.4: power recovery
+release_1_4_build,abingdon_corr,3,sign-off PASS and release bars (clean rebuild of 892313b); power 199.87 mW; clock spread 310.4 ps flat (missed),+1.335,0,+0.064,0,0,327080,3104.08 x 1923.04,Release 1.4: power recovery
+release_1_4,corr_engine,3,sign-off PASS and release bars (clean rebuild of 5442472); power 26.38 mW,+1.014,0,+0.057,0,0,220460,703.34 x 560.32,Release 1.4: power recovery
+release_1_4,abingdon_corr,3,sign-off PASS and release bars (clean rebuild of 5442472); power 199.86 mW; clock spread 269.9 ps flat,+1.335,0,+0.070,0,0,326892,3104.08 x 1923.04,Release 1.4: power recovery
