@@ -58,8 +58,8 @@ Receiver r (0 to 15) occupies ``smp_in_data[4r+3:4r]``. Bits 1:0 of the field ar
 in each 2-bit component bit 1 is the sign (1 is negative) and bit 0 the magnitude (1 means 3, 0 means 1).
 
 Every accepted word, empty words and packets included, is driven on ``fwd_valid``, ``fwd_flag`` and
-``fwd_data`` after edge T + 2, so the detector samples it at edge T + 3. The latency is the same in every mode
-and for every word. While ``fwd_valid`` is low, ``fwd_flag`` and ``fwd_data`` have no meaning.
+``fwd_data`` after edge T + 2, so the detector samples it at edge T + 3. The latency is the same in ``func`` and
+``bist`` and for every word. While ``fwd_valid`` is low, ``fwd_flag`` and ``fwd_data`` have no meaning.
 
 Configuration packet
 --------------------
