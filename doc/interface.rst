@@ -295,8 +295,9 @@ order is free.
        BIST at Y + 15, and ``bist_en`` sampled high from Y + 16 on is a new entry. A frame that started
        before X + 4 stays zero-filled to its end, even after the hand-back.
    * - Configuration packet during BIST
-     - Decoded as usual. It stays pending and applies to the integration that starts after BIST, unless a
-       later packet replaces it.
+     - Decoded as usual. A packet decoded during BIST, or aimed at a boundary at which BIST lets no
+       integration start, is aimed at the first integration after BIST. An accepted one applies to it unless
+       a later accepted packet replaces it. If it was rejected, that integration's header has bit 28 set.
    * - Reset in mid-traffic
      - The frame in progress ends without a trailer, the FIFO is cleared, BIST is aborted, ``bist_done`` and
        ``bist_pass`` are cleared and the default configuration (N = 8, readout enabled) is restored. Words
