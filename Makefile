@@ -608,6 +608,47 @@ check-ir-share:
 
 signoff-checks: check-flat-timing check-clock-skew check-ir-share
 
+# scan_en's paths to every scan enable pin, timed in some sign-off mode of each level (the engine alone, the top
+# flat). SCAN_ENABLE_CONSTRAINTS names another folder of constraints, such as an earlier commit's.
+.PHONY: check-scan-enable check-scan-enable-bad check-scan-enable-1.4 check-scan-enable-routed \
+        check-scan-enable-routed-bad
+SCAN_ENABLE_CONSTRAINTS ?= constraints
+SCAN_ENABLE_ARGS = --top-netlist $(FLAT_TOP_NETLIST) --engine-netlist $(FLAT_ENGINE_NETLIST) \
+  --top-spef $(FLAT_TOP_SPEF_SLOW) --engine-spef $(FLAT_ENGINE_SPEF_SLOW) --constraints $(SCAN_ENABLE_CONSTRAINTS) \
+  --router "$(PNR)" --threads $(THREADS) --build $(CHECKS2_DIR) $(if $(FLAT_NOTE),--note "$(FLAT_NOTE)")
+
+check-scan-enable:
+	$(PYTHON) scripts/scan_enable.py $(SCAN_ENABLE_ARGS) $(if $(SCAN_ENABLE_RECORD),--record $(SCAN_ENABLE_RECORD))
+
+# CI runs the check and its damaged run on the flow's routed netlists and extraction, without a sign-off run.
+SCAN_ENABLE_ROUTED = FLAT_TOP_NETLIST=build/$(TOP)/final.v FLAT_ENGINE_NETLIST=build/$(ENGINE)/final.v \
+  FLAT_TOP_SPEF_SLOW=build/$(TOP)/final_slow.spef FLAT_ENGINE_SPEF_SLOW=build/$(ENGINE)/final_slow.spef
+check-scan-enable-routed: route-engine route-top
+	$(MAKE) --no-print-directory check-scan-enable $(SCAN_ENABLE_ROUTED) \
+	  SCAN_ENABLE_RECORD=$(CHECKS2_DIR)/scan_enable_routed.txt
+
+check-scan-enable-routed-bad: route-engine route-top
+	$(MAKE) --no-print-directory check-scan-enable-bad $(SCAN_ENABLE_ROUTED)
+
+# The check on the constraints of release 1.4 (5442472), which held scan_en high in shift and low in the other
+# modes, must fail at both levels; its record is runs/scan_enable_1.4.txt.
+SCAN_ENABLE_OLD = $(CHECKS2_DIR)/constraints_1.4
+check-scan-enable-1.4:
+	@rm -rf $(SCAN_ENABLE_OLD); mkdir -p $(SCAN_ENABLE_OLD)
+	@git archive 5442472 constraints | tar -x -C $(SCAN_ENABLE_OLD) --strip-components=1
+	@! $(PYTHON) scripts/scan_enable.py $(subst --constraints $(SCAN_ENABLE_CONSTRAINTS),--constraints $(SCAN_ENABLE_OLD),$(SCAN_ENABLE_ARGS)) \
+	  --note "constraints of release 1.4 (commit 5442472)" --record runs/scan_enable_1.4.txt
+	@grep -q '^miss: corr_engine: scan_en has no timed path' runs/scan_enable_1.4.txt
+	@grep -q '^miss: abingdon_corr: scan_en has no timed path' runs/scan_enable_1.4.txt
+	@echo "release 1.4's constraints time scan_en in no mode at either level, and fail the check"
+
+# It must fail with scan_en held high in every mode, as it was in shift before the shift mode left it free.
+check-scan-enable-bad:
+	@! $(PYTHON) scripts/scan_enable.py --bad $(SCAN_ENABLE_ARGS)
+	@grep -q '^miss: corr_engine: scan_en has no timed path' $(CHECKS2_DIR)/scan_enable_bad/scan_enable_bad.txt
+	@grep -q '^miss: abingdon_corr: scan_en has no timed path' $(CHECKS2_DIR)/scan_enable_bad/scan_enable_bad.txt
+	@echo "scan_en held high fails the scan enable check at both levels"
+
 # clock paths of the latest and earliest sinks, split by segment
 # CLOCK_PATHS lists the extractions in order: the first picks the sinks at the slow corner, and each later one
 # traces the same sinks and is set beside the first. FLAT_* name sign-off's files, as for the skew check.
@@ -759,7 +800,8 @@ CI_LAYOUT = check-sram-lef place-engine place-top route-engine route-top views-e
 # only the RTL, where the second phase's lanes have time to spare
 CI_ROUTED = check-routed early
 CI_CHECKS = equiv-engine equiv-top equiv-layout-engine equiv-layout-top check-floorplan check-floorplan-spoils \
-            check-scan check-x check-x-bad check-latency check-bist-netlist \
+            check-scan check-x check-x-bad check-latency check-bist-netlist check-scan-enable-routed \
+            check-scan-enable-routed-bad \
             prove-units prove-units-bad prove-bank-unit prove-bank-unit-bad prove-engine-release-bad
 CI_STEPS = $(CI_SETUP) $(CI_RTL) $(CI_LAYOUT) $(CI_ROUTED) $(CI_CHECKS)
 CI_DIR = build/ci
@@ -805,7 +847,7 @@ check-routed: views-engine gds-engine route-top
 # project's own checks on what it leaves. Every step runs even when an earlier one fails, so that a run shows
 # every figure, and the run fails at its end with the list of the steps that failed.
 SIGNOFF_STEPS = signoff-engine signoff-top-level views check-views check-scan check-x check-latency \
-                check-bist-netlist check-flat-timing check-clock-skew check-ir-share cell-classes \
+                check-bist-netlist check-flat-timing check-scan-enable check-clock-skew check-ir-share cell-classes \
                 equiv-layout-engine equiv-layout-top
 
 signoff:

@@ -8,9 +8,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 
 # modes
 if {!$merged} {
-    # scan_en is static: low in func and bist, high in shift. The merged variant leaves it free, so that one
-    # SDC times every mode and the flow repairs hold on the shift paths too.
-    set_case_analysis [expr {$::sdc_mode eq "shift"}] [get_ports scan_en]
+    if {$::sdc_mode ne "shift"} {
+        # scan_en is held low in func and bist. Shift leaves it free, so that its paths to every scan enable
+        # pin, the engines' included, are timed against its 20 ns budget; the merged variant leaves it free too.
+        set_case_analysis 0 [get_ports scan_en]
+    }
 
     # Each bank unit registers the BIST mode in bist_sel_q, which alone selects its multiplexers. Its transfer
     # from the controller's bist_mode_q stays timed in every mode.

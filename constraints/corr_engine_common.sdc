@@ -4,9 +4,11 @@ set merged [expr {[info exists ::env(SDC_MERGED)] && $::env(SDC_MERGED)}]
 
 # modes
 if {!$merged} {
-    # scan_en is static: low in func, high in shift. The merged variant leaves it free, so that one SDC times
-    # both and the flow repairs hold on the shift paths too.
-    set_case_analysis [expr {$::sdc_mode eq "shift"}] [get_ports scan_en]
+    if {$::sdc_mode ne "shift"} {
+        # scan_en is held low in func. Shift leaves it free, so that its paths to every scan enable pin are
+        # timed against its 20 ns budget; the merged variant leaves it free too.
+        set_case_analysis 0 [get_ports scan_en]
+    }
 }
 
 set outside [at_mean_arrival clk]

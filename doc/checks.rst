@@ -20,8 +20,8 @@ The whole sign-off
 
 ``make signoff`` rebuilds both levels as far as GDS and views, runs the sign-off command at each level and then
 every project check on what they leave: view read-back, scan shift, four-state reset, latencies, BIST on the
-netlists, flat timing, clock skew, IR share, cells by class and the equivalence of both layout netlists with
-the RTL. The steps are listed in ``SIGNOFF_STEPS``. Every step runs even when an earlier one fails, so that one
+netlists, flat timing, scan enable timing, clock skew, IR share, cells by class and the equivalence of both
+layout netlists with the RTL. The steps are listed in ``SIGNOFF_STEPS``. Every step runs even when an earlier one fails, so that one
 run shows every figure, and the run ends with ``make signoff failed:`` and the failed steps, or with ``make
 signoff: every step passed``, and fails in the first case. ``runs/signoff_keep_going.txt`` shows it on a
 built design with the IR share check spoiled (``IR_SHARE_SPOIL="--bad over"``): that step fails, the step
@@ -216,11 +216,13 @@ fast    ``sky130_fd_sc_hd__ff_n40C_1v95``    minimum RC of both levels
 ======  ===================================  ==========================
 
 Each session reads the top's constraints of its mode (``func``, ``bist`` or ``shift``) with the clocks
-propagated. The engines have no constraints of their own here. Their mode follows from the case analysis on
-the top's ``scan_en``, which reaches every engine's ``scan_en`` pin, so the engines run in ``func`` under
-the top's ``func`` and ``bist`` and in ``shift`` under its ``shift``. The session reads the constant at each
-of the four pins and the check requires the mode's value. The mean clock arrival from which the port budgets
-count is taken over the registers of both levels.
+propagated. The engines have no constraints of their own here. The top's ``scan_en`` reaches every engine's
+``scan_en`` pin. In ``func`` and ``bist`` it is held low by case analysis, so the engines run in ``func``;
+the session reads the constant at each of the four pins and the check requires 0. In ``shift`` it is free,
+so that its paths to the scan enable pins of both levels are timed within the mode's WNS; the check requires
+the four pins to be free and a setup and a hold path from ``scan_en`` to exist, and fails on such a path in
+``func`` or ``bist``. The record gives the worst path from ``scan_en`` of each check in every session. The
+mean clock arrival from which the port budgets count is taken over the registers of both levels.
 
 ``make check-flat-timing`` reads the netlists and parasitics that the sign-off runs leave under
 ``build/signoff``. Other inputs are given by make variables:
@@ -236,7 +238,8 @@ Variable                                                   Default
 =========================================================  ===================================================
 
 The check fails on negative setup or hold slack in any mode at either corner, on a driver whose net has no
-parasitics or only part of them, on an engine ``scan_en`` pin that does not hold the mode's value, when no
+parasitics or only part of them, on an engine ``scan_en`` pin that does not hold the mode's value, on a
+missing path from ``scan_en`` in ``shift`` or one found in another mode, when no
 path crosses the engine boundary in either direction, and on a missing functional row (see below). Tie cells
 and outputs that drive nothing have no wire and are counted apart. A session that fails, runs past its
 time-out (30 minutes) or ends before its last figure fails the check.
@@ -333,6 +336,32 @@ The flat run does not cover crosstalk (coupling capacitance counts to ground), t
 slew, capacitance and fanout limits, and it does not look for unconstrained endpoints, which the sign-off
 command checks at each level. The functional rows give the worst path of each direction, not one for each
 engine or port. The SRAM has a typical view only, so every figure of a path through a bank is an estimate.
+
+Scan enable timing
+------------------
+
+``scan_en`` has 20 ns of the 40 ns ``shift`` period at both levels. ``scripts/scan_enable.py`` checks that
+some sign-off mode of each level times it: at the slow corner, in one router session for each mode that the
+level's sign-off configuration lists, it counts the scan enable pins (``SCE`` of every scan flop and clock
+gate), and finds the worst setup and the worst hold path from the ``scan_en`` port to each of them. The
+engine is read alone with its own constraints, and the top flat with four engine netlists and its own
+constraints (as in Flat timing), so that the top's port reaches the enable pins of both levels. The check
+fails unless, at each level, some mode times a setup and a hold path to every enable pin; it also fails on
+negative slack in such a mode, on a mode that times only some pins, on pin counts that differ between modes,
+and on a session that fails or ends before its last figure. ``runs/scan_enable.txt`` gives, for each level
+and mode, the constant on the port, the pins, the pins timed, the worst slacks, the port's arrival (its input
+delay from the mean clock arrival at the registers) and the longest delay from the port to an enable pin.
+
+``make check-scan-enable`` reads the sign-off netlists and parasitics, as the flat checks do, and is a step of
+``make signoff``. CI runs it on the flow's routed netlists and extraction (``make check-scan-enable-routed``).
+``make check-scan-enable-bad`` holds ``scan_en`` high after the constraints of every mode and passes only if
+the check fails at both levels with no mode timing ``scan_en``. ``make check-scan-enable-1.4`` runs the check
+on the constraints of release 1.4 (commit ``5442472``), which held ``scan_en`` by case analysis in every
+mode, and passes only if it fails in the same way (``runs/scan_enable_1.4.txt``).
+
+The check counts timed paths and their slack; it does not judge the budget itself, which the sign-off
+command's port limits hold in the SDC, and it does not time the fast corner, which the sign-off command and
+flat timing do.
 
 Clock skew and insertion
 ------------------------

@@ -198,11 +198,13 @@ top, 24-27      ``scan_in[24+i]``,           1,632 (chain 27: 1,630),    stitche
 Test conditions
 ~~~~~~~~~~~~~~~
 
-``scan_en`` must be held low in ``func`` and ``bist`` and high in ``shift``. The constraints of each mode
-(``constraints/abingdon_corr_func.sdc``, ``abingdon_corr_bist.sdc`` and ``abingdon_corr_shift.sdc``, all
-built on ``abingdon_corr_common.sdc``) set it by case analysis, so its change between shift and capture is
-timed in no mode. The layout stages read a merged variant in which ``scan_en`` is free, so that repair also
-sees the shift paths. In ``shift`` the clock is 40 ns (25 MHz) on the same pin and tree, with the same setup
+``scan_en`` must be held low in ``func`` and ``bist`` and high while the chains shift. The constraints of
+each mode (``constraints/abingdon_corr_func.sdc``, ``abingdon_corr_bist.sdc`` and
+``abingdon_corr_shift.sdc``, all built on ``abingdon_corr_common.sdc``) hold it low by case analysis in
+``func`` and ``bist``. In ``shift`` it is free, so that its change between shift and capture is timed against
+its 20.0 ns, from the port to every scan enable pin of both levels. The layout stages read a merged variant
+in which ``scan_en`` is free, so that repair also sees the shift paths and their hold; its setup there is left
+to ``shift``. In ``shift`` the clock is 40 ns (25 MHz) on the same pin and tree, with the same setup
 uncertainty (0.3 ns) and hold uncertainty (50 ps) as in the other modes. Every port then has half the period
 as its budget, counted from the mean clock arrival at the top's registers, with minimum delays of 0 ns. As in
 the other modes, every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output drives 10 fF.

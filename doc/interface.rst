@@ -193,7 +193,8 @@ on during BIST.
 Scan ports
 ----------
 
-In ``shift``, ``scan_en`` is high and the clock runs at 25 MHz. Engine k uses ``scan_in[6k+5:6k]`` and
+In ``shift`` the clock runs at 25 MHz and ``scan_en`` is high while the chains shift; its changes are timed
+in that mode, with 20 ns of the period. Engine k uses ``scan_in[6k+5:6k]`` and
 ``scan_out[6k+5:6k]``, and the top's own four chains use bits 27 to 24. No chain is longer than 2,000 flops.
 In ``func`` and ``bist``, ``scan_en`` must be held low, ``scan_in`` is not used, and ``scan_out`` has no
 meaning (the RTL drives 0 and the stitched netlist the last flop of each chain).

@@ -206,10 +206,10 @@ proc read_repair_constraints {} {
     set ::env(SDC_MERGED) 1
     read_sdc $sdc_file
 
-    # scan_en is held low in func and bist and has 20 ns of the 40 ns shift period, but the merged constraints
-    # time it at the 10 ns period with half of that as its input delay, which no mode asks for; across the die
-    # that spends repair on a path that every mode meets with room. Its setup is left to the timing of the
-    # shift mode, and its hold stays timed here.
+    # scan_en is held low outside shift, and the shift mode's constraints time its setup against its budget
+    # of 20 ns of the 40 ns period. The merged constraints would time it at the 10 ns period with an input
+    # delay of 5 ns (6 ns in the engine), which no mode asks for. Its setup is left to the shift mode, which
+    # sign-off times, and its hold stays timed here.
     set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -97,7 +97,12 @@ figure tie_or_unloaded_drivers $exempt
 # constraints of the mode
 # The flat design holds the engines' registers too, so the mean clock arrival that the port budgets count
 # from is that of both levels.
+# FLAT_CONSTRAINTS names another folder of the constraints, such as those of an earlier commit.
+set constraints_dir $root/constraints
+if {[info exists ::env(FLAT_CONSTRAINTS)] && $::env(FLAT_CONSTRAINTS) ne ""} {
+    set constraints_dir $::env(FLAT_CONSTRAINTS)
+}
 set ::env(SDC_MERGED) 0
 set ::clock_tree_built 1
-read_sdc $root/constraints/abingdon_corr_$mode.sdc
+read_sdc $constraints_dir/abingdon_corr_$mode.sdc
 set_propagated_clock [all_clocks]

@@ -181,6 +181,13 @@ def judge_timing(figures, mode, corner):
         expected = figures.get(f"scan_en_{engine}_expected")
         if value is None or value != expected:
             misses.append(f"{where}: scan_en of {engine} is {value}, {expected} expected")
+    # scan_en is timed in shift alone, and its slack counts in the WNS above
+    for side in ("setup", "hold"):
+        value = figures.get(f"scan_en_{side}_wns")
+        if mode == "shift" and number(figures, f"scan_en_{side}_wns") is None:
+            misses.append(f"{where}: no {side} path from scan_en")
+        if mode != "shift" and value != "-":
+            misses.append(f"{where}: a {side} path from scan_en, which is held low, has slack {value}")
     return misses
 
 
@@ -422,11 +429,14 @@ def main():
         rows = []
         crossings = []
         functional = []
+        scan_enable = []
         for corner, mode in sessions:
             if (corner, mode) not in results:
                 continue
             figures, out = results[(corner, mode)]
             misses += judge_timing(figures, mode, corner)
+            scan_enable.append(",".join([mode, CORNERS[corner]] + [figures.get(key, "?") for key in (
+                "scan_en_setup_wns", "scan_en_setup_endpoint", "scan_en_hold_wns", "scan_en_hold_endpoint")]))
             rows.append(",".join([mode, CORNERS[corner]] + [figures.get(key, "-") for key in (
                 "setup_wns", "setup_tns", "setup_failing_endpoints", "hold_wns", "hold_tns", "hold_failing_endpoints",
                 "boundary_into_setup_wns", "boundary_out_of_setup_wns", "boundary_into_hold_wns",
@@ -449,11 +459,14 @@ def main():
             misses.append(f"{len(sessions) - len(rows)} of {len(sessions)} sessions gave no figures")
         verdict = "FAIL" if misses else "PASS"
         lines = [f"flat timing {verdict}"] + input_lines(options, top_spefs, engine_spefs, timing_damage)
-        lines += ["run            top SDC of each mode (case analysis on scan_en and the bank units' BIST mode), "
+        lines += ["run            top SDC of each mode (scan_en held low in func and bist and free in shift; the bank "
+                  "units' BIST mode held in func and bist), "
                   "clocks propagated, SRAM by its typical Liberty with the constraints' 10% derate",
                   "", "mode,corner,setup_wns_ns,setup_tns_ns,setup_failing_endpoints,hold_wns_ns,hold_tns_ns,"
                   "hold_failing_endpoints,into_engines_setup_ns,out_of_engines_setup_ns,into_engines_hold_ns,"
                   "out_of_engines_hold_ns,unannotated_drivers,partial_drivers"] + rows
+        lines += ["", "worst path from scan_en, of each check; none where scan_en is held",
+                  "mode,corner,setup_slack_ns,setup_endpoint,hold_slack_ns,hold_endpoint"] + scan_enable
         lines += ["", "worst path across the engine boundary, of each direction and check",
                   "mode,corner,direction,check,slack_ns,startpoint,endpoint"] + crossings
         lines += ["", "worst functional path across the engine boundary, of each direction and check, without scan "

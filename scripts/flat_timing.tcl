@@ -24,8 +24,9 @@ figure mode $mode
 
 source $script_dir/flat_design.tcl
 
-# The engines take their mode from the top's scan_en, held by case analysis: 0 in func and bist, 1 in shift.
-set expected [expr {$mode eq "shift" ? 1 : 0}]
+# The engines take their mode from the top's scan_en: held low by case analysis in func and bist, free (X) in
+# shift, where its paths into the engines are timed.
+set expected [expr {$mode eq "shift" ? "X" : 0}]
 foreach engine $engines {
     with_output_to_variable text {report_constant [get_pins $engine/scan_en]}
     set value [lindex [string trim $text] end]
@@ -41,6 +42,20 @@ figure hold_tns [format %.4f [total_negative_slack -min]]
 foreach {side delay} {setup max hold min} {
     set ends [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
     figure ${side}_failing_endpoints [llength $ends]
+}
+
+# paths from scan_en, timed in shift alone
+foreach {side delay} {setup max hold min} {
+    set ends [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1 \
+        -endpoint_path_count 1]
+    if {[llength $ends]} {
+        set end [lindex $ends 0]
+        figure scan_en_${side}_wns [format %.4f [get_property $end slack]]
+        figure scan_en_${side}_endpoint [get_full_name [get_property $end endpoint]]
+    } else {
+        figure scan_en_${side}_wns -
+        figure scan_en_${side}_endpoint -
+    }
 }
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
@@ -95,7 +110,7 @@ foreach {direction pins} [list into $engine_inputs out_of $engine_outputs] {
 close $crossing
 
 # functional paths across the engine boundary
-# Scan data and scan_en are left out, because scan_en held low leaves them without function, and the worst
+# Scan data and scan_en are left out, because they have no function while scan_en is low, and the worst
 # boundary paths above are such paths. A hierarchical pin is no point of a path, so the engine pin is read from
 # the net of the engine's own cell at the crossing.
 set functional_ports [dict create into $::env(FLAT_FUNCTIONAL_INPUTS) out_of $::env(FLAT_FUNCTIONAL_OUTPUTS)]
