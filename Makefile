@@ -613,9 +613,10 @@ signoff-checks: check-flat-timing check-clock-skew check-ir-share
 .PHONY: check-scan-enable check-scan-enable-bad check-scan-enable-1.4 check-scan-enable-routed \
         check-scan-enable-routed-bad
 SCAN_ENABLE_CONSTRAINTS ?= constraints
-SCAN_ENABLE_ARGS = --top-netlist $(FLAT_TOP_NETLIST) --engine-netlist $(FLAT_ENGINE_NETLIST) \
-  --top-spef $(FLAT_TOP_SPEF_SLOW) --engine-spef $(FLAT_ENGINE_SPEF_SLOW) --constraints $(SCAN_ENABLE_CONSTRAINTS) \
-  --router "$(PNR)" --threads $(THREADS) --build $(CHECKS2_DIR) $(if $(FLAT_NOTE),--note "$(FLAT_NOTE)")
+SCAN_ENABLE_INPUTS = --top-netlist $(FLAT_TOP_NETLIST) --engine-netlist $(FLAT_ENGINE_NETLIST) \
+  --top-spef $(FLAT_TOP_SPEF_SLOW) --engine-spef $(FLAT_ENGINE_SPEF_SLOW) --router "$(PNR)" --threads $(THREADS) \
+  $(if $(FLAT_NOTE),--note "$(FLAT_NOTE)")
+SCAN_ENABLE_ARGS = $(SCAN_ENABLE_INPUTS) --constraints $(SCAN_ENABLE_CONSTRAINTS) --build $(CHECKS2_DIR)
 
 check-scan-enable:
 	$(PYTHON) scripts/scan_enable.py $(SCAN_ENABLE_ARGS) $(if $(SCAN_ENABLE_RECORD),--record $(SCAN_ENABLE_RECORD))
@@ -636,8 +637,9 @@ SCAN_ENABLE_OLD = $(CHECKS2_DIR)/constraints_1.4
 check-scan-enable-1.4:
 	@rm -rf $(SCAN_ENABLE_OLD); mkdir -p $(SCAN_ENABLE_OLD)
 	@git archive 5442472 constraints | tar -x -C $(SCAN_ENABLE_OLD) --strip-components=1
-	@! $(PYTHON) scripts/scan_enable.py $(subst --constraints $(SCAN_ENABLE_CONSTRAINTS),--constraints $(SCAN_ENABLE_OLD),$(SCAN_ENABLE_ARGS)) \
-	  --note "constraints of release 1.4 (commit 5442472)" --record runs/scan_enable_1.4.txt
+	@! $(PYTHON) scripts/scan_enable.py $(SCAN_ENABLE_INPUTS) --constraints $(SCAN_ENABLE_OLD) \
+	  --build $(CHECKS2_DIR)/release_1.4 --note "constraints of release 1.4 (commit 5442472)" \
+	  --record runs/scan_enable_1.4.txt
 	@grep -q '^miss: corr_engine: scan_en has no timed path' runs/scan_enable_1.4.txt
 	@grep -q '^miss: abingdon_corr: scan_en has no timed path' runs/scan_enable_1.4.txt
 	@echo "release 1.4's constraints time scan_en in no mode at either level, and fail the check"
