@@ -191,8 +191,8 @@ Chains          Ports                        Flops                       Order
 ==============  ===========================  ==========================  ===============================
 engine k, 0-5   ``scan_in[6k+i]``,           530 (chain 5: 525), 3,175   stitched inside the engine by
                 ``scan_out[6k+i]``           an engine                   location
-top, 24-27      ``scan_in[24+i]``,           1,632 (chain 27: 1,630),    stitched by location across the
-                ``scan_out[24+i]``           6,526 in all                top, west to east
+top, 24-27      ``scan_in[24+i]``,           1,672 (chain 27: 1,669),    stitched by location across the
+                ``scan_out[24+i]``           6,685 in all                top, west to east
 ==============  ===========================  ==========================  ===============================
 
 Test conditions
@@ -239,13 +239,13 @@ flop      the instance name in the layout, with the hierarchy flattened by dots 
           before each bracket (without the backslashes, the instance's escaped name in the netlist)
 ========  ========================================================================================
 
-The first lines after the header of the top's file and of the engine's file in the build of the last sign-off
-run are these (one tab between fields):
+The first lines after the header of the top's file and of the engine's file in the release build are these
+(one tab between fields):
 
 ::
 
-   24  0  u_ixq_accumulator.sum_q\[8\]\[25\]$_DFF_P_
-   0   0  g_row_b\[8\].u_row.g_word\[2\].u_accumulator.value\[11\]$_SDFF_PP0_
+   24  0  u_ixq_accumulator.sum_q\[2\]\[27\]$_DFF_P_
+   0   0  g_row_b\[12\].u_row.g_word\[5\].u_accumulator.upper\[6\]$_DFF_P_
 
 The top's file lists only the top's own chains 24 to 27. The engine's file lists the six chains of one engine,
 and chain c of engine k is top-level bit 6k + c, made of the flops of that file inside ``u_engine<k>``. A
@@ -263,8 +263,8 @@ clock), with the PDK's cell models and a unit delay on each flop, and shifts int
 pattern 64 bits longer than the longest chain: a walking one, then 0110 words, then a pseudo-random sequence of
 each chain's own. Every ``scan_out`` must return its pattern delayed by exactly the listed length and at no
 other delay. ``runs/scan_shift.txt`` records the run on the routed netlists and chain files of the last
-sign-off run (its checksums match the chain files quoted above): a pass, 19,226 flops in 28 chains, the
-longest of 1,632 flops, every chain at its listed length. The ``--bad`` option breaks one link of engine chain
+sign-off run (its checksums match the chain files quoted above): a pass, 19,385 flops in 28 chains, the
+longest of 1,672 flops, every chain at its listed length. The ``--bad`` option breaks one link of engine chain
 2 in a copy of the engine netlist. Its last run (``runs/scan_shift_bad.txt``, on the placed netlists) found
 chains 2, 8, 14 and 20 one flop short and failed. Capture and pattern generation are not part of this
 hand-off.
