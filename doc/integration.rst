@@ -110,43 +110,45 @@ Engine budgets and flat timing
 The engine's port budgets are those of the specification's engine budgets. They count from the mean clock
 arrival at the registers, with 0.3 ns setup and 50 ps hold uncertainty and a minimum delay of 0.0 ns at every
 port. The top's ``bist`` mode reaches the engines as ``func``. The table sets each budget beside the worst
-functional path across the engine boundary in the flat timing record (the run of 2026-12-23, both levels
-from their sign-off netlists and parasitics). That record leaves out scan data and ``scan_en``. It splits each
-path at the engine pin into the part outside the engine, counted from the launching register's clock pin,
-the wire across the boundary, and the part inside the engine up to the capturing pin. Delays are in ns. The
-``func`` and ``bist`` rows of the record are equal in every figure and share a row here.
+functional path across the engine boundary in the flat timing record of the ``make signoff`` run of commit
+``36cc5f8`` (both levels from their sign-off netlists and parasitics). That record's functional rows leave
+out scan data and ``scan_en``. It splits each path at the engine pin into the part outside the engine,
+counted from the launching register's clock pin, the wire across the boundary, and the part inside the engine
+up to the capturing pin. Delays are in ns. The ``func`` and ``bist`` rows of the record are equal in every
+figure and share a row here.
 
 ==========  =========  ========================  ============  =====  ======  =============================  =======  =====  ======
 Mode        Direction  Budget                    Corner        Check  Slack   Engine pin                     Outside  Wire   Inside
 ==========  =========  ========================  ============  =====  ======  =============================  =======  =====  ======
-func, bist  into       input 6.0, inside 3.7     ss_100C_1v60  setup  6.562   ``u_engine0/smp_data[1]``      1.218    0.002  1.227 
-func, bist  into       minimum 0.0               ss_100C_1v60  hold   0.813   ``u_engine2/smp_data[35]``     0.619    0.001  0.366 
-func, bist  into       input 6.0, inside 3.7     ff_n40C_1v95  setup  8.712   ``u_engine0/smp_data[1]``      0.408    0.001  0.389 
-func, bist  into       minimum 0.0               ff_n40C_1v95  hold   0.196   ``u_engine2/smp_data[35]``     0.216    0.000  0.148 
-func, bist  out of     output 6.0, inside 3.7    ss_100C_1v60  setup  6.285   ``u_engine3/dump_b_data[3]``   1.680    0.002  1.009 
-func, bist  out of     minimum 0.0               ss_100C_1v60  hold   0.920   ``u_engine3/dump_a_data[10]``  0.242    0.000  0.802 
-func, bist  out of     output 6.0, inside 3.7    ff_n40C_1v95  setup  8.620   ``u_engine3/dump_b_data[3]``   0.540    0.001  0.385 
-func, bist  out of     minimum 0.0               ff_n40C_1v95  hold   0.271   ``u_engine1/dump_a_data[4]``   0.074    0.001  0.306 
-shift       into       input 20.0, inside 19.7   ss_100C_1v60  setup  36.562  ``u_engine0/smp_data[1]``      1.218    0.002  1.227 
-shift       into       minimum 0.0               ss_100C_1v60  hold   0.813   ``u_engine2/smp_data[35]``     0.619    0.001  0.366 
-shift       into       input 20.0, inside 19.7   ff_n40C_1v95  setup  38.712  ``u_engine0/smp_data[1]``      0.408    0.001  0.389 
-shift       into       minimum 0.0               ff_n40C_1v95  hold   0.196   ``u_engine2/smp_data[35]``     0.216    0.000  0.148 
-shift       out of     output 20.0, inside 19.7  ss_100C_1v60  setup  36.285  ``u_engine3/dump_b_data[3]``   1.680    0.002  1.009 
-shift       out of     minimum 0.0               ss_100C_1v60  hold   0.920   ``u_engine3/dump_a_data[10]``  0.242    0.000  0.802 
-shift       out of     output 20.0, inside 19.7  ff_n40C_1v95  setup  38.620  ``u_engine3/dump_b_data[3]``   0.540    0.001  0.385 
-shift       out of     minimum 0.0               ff_n40C_1v95  hold   0.271   ``u_engine1/dump_a_data[4]``   0.074    0.001  0.306 
+func, bist  into       input 6.0, inside 3.7     ss_100C_1v60  setup  5.446   ``u_engine0/smp_data[0]``      2.507    0.001  0.945
+func, bist  into       minimum 0.0               ss_100C_1v60  hold   0.766   ``u_engine2/smp_data[7]``      0.648    0.001  0.301
+func, bist  into       input 6.0, inside 3.7     ff_n40C_1v95  setup  8.286   ``u_engine0/smp_data[0]``      0.830    0.001  0.349
+func, bist  into       minimum 0.0               ff_n40C_1v95  hold   0.214   ``u_engine2/smp_data[7]``      0.210    0.001  0.096
+func, bist  out of     output 6.0, inside 3.7    ss_100C_1v60  setup  6.172   ``u_engine2/dump_a_data[5]``   1.704    0.001  0.965
+func, bist  out of     minimum 0.0               ss_100C_1v60  hold   1.010   ``u_engine3/dump_a_data[5]``   0.525    0.001  0.866
+func, bist  out of     output 6.0, inside 3.7    ff_n40C_1v95  setup  8.578   ``u_engine2/dump_a_data[5]``   0.576    0.000  0.348
+func, bist  out of     minimum 0.0               ff_n40C_1v95  hold   0.238   ``u_engine3/dump_b_data[11]``  0.165    0.001  0.321
+shift       into       input 20.0, inside 19.7   ss_100C_1v60  setup  35.446  ``u_engine0/smp_data[0]``      2.507    0.001  0.945
+shift       into       minimum 0.0               ss_100C_1v60  hold   0.766   ``u_engine2/smp_data[7]``      0.648    0.001  0.301
+shift       into       input 20.0, inside 19.7   ff_n40C_1v95  setup  38.286  ``u_engine0/smp_data[0]``      0.830    0.001  0.349
+shift       into       minimum 0.0               ff_n40C_1v95  hold   0.214   ``u_engine2/smp_data[7]``      0.210    0.001  0.096
+shift       out of     output 20.0, inside 19.7  ss_100C_1v60  setup  36.172  ``u_engine2/dump_a_data[5]``   1.704    0.001  0.965
+shift       out of     minimum 0.0               ss_100C_1v60  hold   1.010   ``u_engine3/dump_a_data[5]``   0.525    0.001  0.866
+shift       out of     output 20.0, inside 19.7  ff_n40C_1v95  setup  38.578  ``u_engine2/dump_a_data[5]``   0.576    0.000  0.348
+shift       out of     minimum 0.0               ff_n40C_1v95  hold   0.238   ``u_engine3/dump_b_data[11]``  0.165    0.001  0.321
 ==========  =========  ========================  ============  =====  ======  =============================  =======  =====  ======
 
 The inside part is set by the engine's own layout, and the engine's sign-off holds every port to its
-budget. On the worst paths above it is at most 1.227 ns (from ``smp_data[1]`` at the slow corner) against
+budget. On the worst paths above it is at most 0.965 ns (to ``dump_a_data[5]`` at the slow corner) against
 the 3.7 ns. The outside part is the top's and is what another placement of the engine changes. It leaves out
 the clock skew between the levels, which the 6.0 ns include at up to 0.3 ns, so the top's side of a path is
 within budget while its outside part stays under 5.7 ns, less the setup time of the top's register that
-captures an engine output. On the worst paths it is at most 1.680 ns
-(to the bank register of ``dump_b_data[3]`` at the slow corner). Hold is met on every functional path
-across the boundary, by at least 0.196 ns at the fast corner. The scan data paths, which the table leaves out,
-run between the top's scan ports and the engines and are bound by the top's port budgets. Their worst setup
-slack in the record is 1.403 ns out of ``u_engine2`` at the slow corner, in ``func``.
+captures an engine output. On the worst paths it is at most 2.507 ns
+(from the sample fan-out register to ``smp_data[0]`` at the slow corner). Hold is met on every functional
+path across the boundary, by at least 0.214 ns at the fast corner. The scan data paths, which the table leaves
+out, run between the top's scan ports and the engines and are bound by the top's port budgets. Their worst
+setup slack in the record is 1.362 ns out of ``u_engine2`` at the slow corner, in ``func``. In ``shift`` the
+worst path into the engines is that of ``scan_en``, with 10.602 ns of slack at the slow corner.
 
 Supplies
 --------
@@ -198,7 +200,9 @@ each mode (``constraints/abingdon_corr_func.sdc``, ``abingdon_corr_bist.sdc`` an
 ``func`` and ``bist``. In ``shift`` it is free, so that its change between shift and capture is timed against
 its 20.0 ns, from the port to every scan enable pin of both levels. The layout stages read a merged variant
 in which ``scan_en`` is free, so that repair also sees the shift paths and their hold; its setup there is left
-to ``shift``. In ``shift`` the clock is 40 ns (25 MHz) on the same pin and tree, with the same setup
+to ``shift``. In the ``make signoff`` run of commit ``36cc5f8`` the port reached all 20,736 scan enable pins
+of the top and its engines within 9.76 ns at the slow corner, with setup slack of at least 8.53 ns and hold
+slack of at least 0.34 ns at the fast corner (``runs/scan_enable.txt``, ``runs/flat_timing.txt``). In ``shift`` the clock is 40 ns (25 MHz) on the same pin and tree, with the same setup
 uncertainty (0.3 ns) and hold uncertainty (50 ps) as in the other modes. Every port then has half the period
 as its budget, counted from the mean clock arrival at the top's registers, with minimum delays of 0 ns. As in
 the other modes, every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output drives 10 fF.

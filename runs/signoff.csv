@@ -15,7 +15,7 @@ abingdon_corr,power_mw,199.864
 abingdon_corr,setup_slack_ns,1.33546
 abingdon_corr,synth_cells,16317
 abingdon_corr,throughput_per_lag,120
-abingdon_corr,timed_endpoints,43628
+abingdon_corr,timed_endpoints,50708
 abingdon_corr,wire_length_um,2.32614e+06
 abingdon_corr_eco,bench_cycles,21388
 abingdon_corr_eco,bench_lag_products_per_cycle,360
@@ -50,5 +50,5 @@ corr_engine,period_ns,10
 corr_engine,power_mw,26.3796
 corr_engine,setup_slack_ns,1.01374
 corr_engine,synth_cells,19633
-corr_engine,timed_endpoints,13252
+corr_engine,timed_endpoints,16667
 corr_engine,wire_length_um,545409
