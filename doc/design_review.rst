@@ -13,8 +13,9 @@ release 1.1, and DR-33 to DR-36 from a review of the plan for the clock tree and
 1.2. DR-37 to DR-43 describe release 1.3, which added the trailer's count of zero-filled slots as an ECO on
 release 1.2's routed top: DR-37 to DR-41 come from a review of its plan, and DR-42 and DR-43 from the ECO's
 own runs. Release 1.3 is built from its own commit (``9601d5a``), and the ECO's make targets, patches and
-configuration that these rows name were retired when release 1.4 folded the count into the RTL. DR-44 to
-DR-48 come from a review of the plan for the power recovery of release 1.4. Every finding was upheld except
+configuration that these rows name left the build when release 1.4 folded the count into the RTL; ``eco/``
+keeps them as that commit runs them. DR-44 to DR-48 come from a review of the plan for the power recovery of
+release 1.4, and DR-49 from a review of release 1.4's constraints. Every finding was upheld except
 DR-39, which was rejected. Figures are those of the design at 3 lags, except where a case names 7 lags.
 
 A finding is high when the design as specified could not meet the requirements in normal operation, medium
@@ -463,3 +464,16 @@ case untested.
        Both reference RTL copies stand under ``tests/cases``.
      - Commit ``0193b0e``, with the fold and the lock's copy together. The references
        ``tests/cases/release_1.3`` and ``tests/cases/release_1.0``.
+   * - DR-49
+     - low
+     - The shift SDC of both levels held ``scan_en`` at 1 by case analysis, and ``func`` and ``bist`` at 0, so
+       its input delay of 20.0 ns constrained nothing: no mode timed the net from the port to the scan enable
+       pins, across the die and into the engines, and the flow's setup false path from it gave a reason that
+       did not hold.
+     - ``shift`` leaves ``scan_en`` free at both levels and times it against its 20 ns at the 40 ns period;
+       ``func`` and ``bist`` still hold it low. The flow's false path keeps its place with a true reason. The
+       layout is unchanged.
+     - ``make check-scan-enable`` (a step of ``make signoff``, and on the routed levels in CI), which fails
+       unless some sign-off mode of each level times every scan enable pin; ``make check-scan-enable-1.4``
+       fails on release 1.4's constraints and ``make check-scan-enable-bad`` with ``scan_en`` held high
+       (``runs/scan_enable_timing.rst``).
