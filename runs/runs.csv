@@ -57,5 +57,5 @@ release_1_4_build,corr_engine,3,sign-off PASS and release bars (clean rebuild of
 release_1_4_build,abingdon_corr,3,sign-off PASS and release bars (clean rebuild of 892313b); power 199.87 mW; clock spread 310.4 ps flat (missed),+1.335,0,+0.064,0,0,327080,3104.08 x 1923.04,Release 1.4: power recovery
 release_1_4,corr_engine,3,sign-off PASS and release bars (clean rebuild of 5442472); power 26.38 mW,+1.014,0,+0.057,0,0,220460,703.34 x 560.32,Release 1.4: power recovery
 release_1_4,abingdon_corr,3,sign-off PASS and release bars (clean rebuild of 5442472); power 199.86 mW; clock spread 269.9 ps flat,+1.335,0,+0.070,0,0,326892,3104.08 x 1923.04,Release 1.4: power recovery
-scan_en_timing,corr_engine,3,sign-off PASS (clean rebuild of 36cc5f8); scan_en timed in shift; layout of release 1.4,+1.014,0,+0.057,0,0,220460,703.34 x 560.32,Timing of scan_en in shift
-scan_en_timing,abingdon_corr,3,sign-off PASS (clean rebuild of 36cc5f8); scan_en timed in shift; layout of release 1.4,+1.335,0,+0.070,0,0,326892,3104.08 x 1923.04,Timing of scan_en in shift
+scan_en_timing,corr_engine,3,sign-off PASS and release bars (clean rebuild of 36cc5f8); scan_en timed in shift; layout of release 1.4,+1.014,0,+0.057,0,0,220460,703.34 x 560.32,Timing of scan_en in shift
+scan_en_timing,abingdon_corr,3,sign-off PASS and release bars (clean rebuild of 36cc5f8); scan_en timed in shift; layout of release 1.4,+1.335,0,+0.070,0,0,326892,3104.08 x 1923.04,Timing of scan_en in shift

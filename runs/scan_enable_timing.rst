@@ -89,5 +89,18 @@ Flat timing (``runs/flat_timing.txt``): ``shift`` setup WNS +8.531 ns at ss (was
 and +0.336 ns at ff, to ``u_bank5.rmw_b_word_q[6]``; hold WNS unchanged (+0.4277 and +0.0702 ns). ``func`` and
 ``bist`` are unchanged.
 
-The release bars (``signoff run --release``) were not run on this build; release 1.4's run of them stands
-(``runs/release_1.4.rst``).
+Release bars
+------------
+
+On that build, the two levels were then run with the release bars, one after the other, each in a folder of
+its own (31 min 28 s in all, 2026-12-26)::
+
+    signoff run signoff/corr_engine.toml --release -j 8 --out build/release/corr_engine
+    signoff run signoff/abingdon_corr.toml --release -j 8 --out build/release/abingdon_corr
+
+Both gave ``SIGNOFF PASS``: the engine with 29 checks passed and 5 not applicable, the top with 32 passed and
+2 not applicable. The record check found every figure within the limits of ``runs/signoff.csv`` (19 and 20
+items). The survivors are release 1.4's: the engine's mutant 29 (an upper-bit enable held at 1) and control
+mutant 99 (the reset term of a row's clock enable held at 0), and the top's mutant 10 (a constant bit
+inverted in the BIST controller's ``DRAIN`` state in the logic of ``clear_q``). The full output is in
+``runs/release_corr_engine_36cc5f8.txt`` and ``runs/release_abingdon_corr_36cc5f8.txt``.
