@@ -15,15 +15,15 @@ Before the change
 as those of ``e042b44``) and on the sign-off netlists and parasitics of the build below. It failed at both
 levels, as it must (``runs/scan_enable_1.4.txt``):
 
-==============  =====  ===========  ================  =============
-Level           Mode   Case on port Enable pins       Timed pins
-==============  =====  ===========  ================  =============
-``corr_engine`` func   0            3,415             0
-``corr_engine`` shift  1            3,415             0
-top, flat       func   0            20,736            0
-top, flat       bist   0            20,736            0
-top, flat       shift  1            20,736            0
-==============  =====  ===========  ================  =============
+================  =====  ============  ===========  ==========
+Level             Mode   Case on port  Enable pins  Timed pins
+================  =====  ============  ===========  ==========
+``corr_engine``   func   0             3,415        0
+``corr_engine``   shift  1             3,415        0
+top, flat         func   0             20,736       0
+top, flat         bist   0             20,736       0
+top, flat         shift  1             20,736       0
+================  =====  ============  ===========  ==========
 
 ``make check-scan-enable-bad`` (``scan_en`` held high after the present constraints) failed in the same way.
 
@@ -72,12 +72,12 @@ pins of the top's 6,685 flops and 391 clock gates and the four engines' ``scan_e
 
 Scan enable timing (``runs/scan_enable.txt``), slow corner:
 
-==============  =====  ===========  =====  =============  =============  ===========  =============
-Level           Mode   Enable pins  Timed  Setup (ns)     Hold (ns)      Port (ns)    Longest (ns)
-==============  =====  ===========  =====  =============  =============  ===========  =============
-``corr_engine`` shift  3,415        3,415  +16.176        +0.583         22.164       2.406
-top, flat       shift  20,736       20,736 +8.531         +1.144         24.992       9.758
-==============  =====  ===========  =====  =============  =============  ===========  =============
+================  =====  ===========  ======  ==========  =========  =========  ============
+Level             Mode   Enable pins  Timed   Setup (ns)  Hold (ns)  Port (ns)  Longest (ns)
+================  =====  ===========  ======  ==========  =========  =========  ============
+``corr_engine``   shift  3,415        3,415   +16.176     +0.583     22.164     2.406
+top, flat         shift  20,736       20,736  +8.531      +1.144     24.992     9.758
+================  =====  ===========  ======  ==========  =========  =========  ============
 
 The port's arrival is its 20.0 ns input delay counted from the mean clock arrival at the registers (2.16 ns
 in the engine, 4.99 ns flat). The longest delay from the port to an enable pin is 9.76 ns at the top, through
