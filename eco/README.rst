@@ -18,6 +18,6 @@ File                                  Content
 
 They run at commit ``9601d5a`` (release 1.3), where the ``Makefile`` includes ``eco/eco.mk`` and
 ``eco/checks.mk``, the sign-off configuration stands at ``signoff/abingdon_corr_eco.toml`` and the design
-description at ``designs/abingdon_corr_eco.json``. Every file here is that commit's copy, unchanged. Since
+description at ``designs/abingdon_corr_eco.json``. Every other file here is that commit's copy, unchanged. Since
 commit ``0193b0e`` the RTL counts the slots itself and the layout is built whole, so the present build and CI
 read nothing in this folder.
